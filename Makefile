@@ -1,0 +1,20 @@
+#------------------------------------------------------------------------------
+# Makefile  Build, layout and sign-off of Mersin-SRT
+#------------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+BUILD        := build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+-include mk/synth.mk
+-include mk/tile.mk
+-include mk/top.mk
+-include mk/check.mk
+
+.PHONY: all test signoff clean
+
+all: synth
+
+clean:
+	rm -rf $(BUILD)/*
