@@ -1,0 +1,173 @@
+========================
+Mersin-SRT design review
+========================
+
+The architecture was reviewed against the Mersin-SRT requirements before
+design work, and each fault found is listed below with its failing case, its
+fix in the Mersin-SRT specification (by section) and the test or run that
+covers it. No test or run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 33 8 27 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - A job of 100 records on eight tiles leaves the last keys on each tile
+       with nothing marking them last, and in a job of 196 records tiles 4 to
+       7 receive no key of the last run. Their rows never close and the merge
+       waits for ever. The merge FIFO had no last flag, so m_axis_tlast could
+       not be placed.
+     - serious
+     - A close transfer to each tile of the run, an empty end transfer on the
+       run port, the run's tile mask passed to the merge tree, and a last flag
+       in the merge FIFO (sections 8.1, 8.4 and 9.1).
+     - ties_jobs
+     - fixed in specification, test planned
+   * - DR-2
+     - A sleep request at beat 500 of a 1,000-record job held s_axis_tready
+       low at once. s_axis_tlast then did not arrive, the open run did not
+       close and pmu_sleep_ack did not rise.
+     - serious
+     - The input is taken up to the last beat of the open job and then held
+       off until the acknowledge falls (section 12.3).
+     - sleep
+     - fixed in specification, test planned
+   * - DR-3
+     - A change to four tiles right after a 100-record run leaves 12 records
+       in each of tiles 4 to 7. Gating their clocks hangs the merge, and
+       merging four tiles drops 48 records. A count of 0 or 9 makes the dealer
+       pick no tile or a missing one.
+     - serious
+     - Each run carries its tile mask, a tile clock stops only once both rows
+       are empty, and counts outside 1 to 8 are ignored and flagged (sections
+       10 and 12.5).
+     - config
+     - fixed in specification, test planned
+   * - DR-4
+     - bist_start at cycle 400 of a 384-record job finds about 205 payloads in
+       the run buffer. March C- overwrites all words, and those records leave
+       with test patterns and nothing is flagged.
+     - serious
+     - The test starts only on an idle unit. A start while busy is ignored and
+       sets stat_err_bist (section 14).
+     - bist
+     - fixed in specification, test planned
+   * - DR-5
+     - A short rst_n while asleep returned the power controller to a state
+       with open clamps, and unknown values from the unpowered tiles reached
+       the merge leaves and the dealer. A tile whose clock was gated during a
+       reset kept stale rows, which merged into the next run with their slots
+       marked free.
+     - serious
+     - The reset state is isolated, and after reset the controller sleeps or
+       runs the wake sequence, which clocks the tiles under reset. scan_en
+       opens the scan_out clamps (sections 12.1 and 12.4).
+     - sleep, resets, power-off simulation
+     - fixed in specification, test planned
+   * - DR-6
+     - A 150-byte job leaves a 50-byte remainder that the first bytes of the
+       next job complete, and each later key is taken from the wrong bytes
+       until a reset.
+     - serious
+     - The run closes at the job end, the remainder is dropped and
+       stat_err_partial is set (section 11).
+     - partial
+     - fixed in specification, test planned
+   * - DR-7
+     - A single VDD bump row over the spine feeds 60 mW of macros and all top
+       logic. An estimate scaled from a known case of the kit gives 2.0 to
+       5.7% drop from the macros alone, against a top share of 1.8%.
+     - serious
+     - At least three bump rows over the spine, the 2.4% at peak shared as
+       2.0% for the top and 0.4% for the tile, and a dense M8 and M9 mesh over
+       the macro row (sections 15.5 and 17.3).
+     - floorplan drop estimate
+     - fixed in specification, run planned
+   * - DR-8
+     - A lane column of 10 um has about 504 um2 of rows between two walls of
+       523 macro pins. Its registers, read mux and wrapper muxes take about
+       300 um2, and hold buffers for the 50 ps macro hold on 532 inputs add 40
+       to 190 um2.
+     - serious
+     - Lane columns of about 20 um, a spine of about 300 um, and stream logic
+       spread into the free west ends of the tile bands (section 15.1).
+     - lane trial placement
+     - fixed in specification, run planned
+   * - DR-9
+     - A full run is 300 beats in and 300 out. The output has no spare cycle.
+       A goal of 638 records per 1000 cycles let one lost cycle in two runs
+       pass (638.9).
+     - minor
+     - The goal is 640, and no idle cycle is allowed between output runs
+       (sections 9.3 and 18).
+     - workload
+     - fixed in specification, test planned
+   * - DR-10
+     - Under output back-pressure the tile FIFOs, the dealer's key registers
+       and the write stage hold slots beyond the two runs and the merge FIFO,
+       so the slots in use were understated.
+     - minor
+     - The slot count is derived again with all holders (about 460 at most),
+       no write is expected to wait, and a wait sets stat_err_wait (section
+       7).
+     - backpressure
+     - fixed in specification, test planned
+   * - DR-11
+     - The sign-off size bar allows 1.5 times a cell count that is set at
+       twice the estimate, and a tile of 78,000 cells would pass. The top's
+       registers alone suggest about 30,000 instances against the estimate of
+       18,000.
+     - minor
+     - No change to the bar, because synthesis settings alone move the count
+       by half. Counts are reported against 26,000 and 18,000, and
+       CELLS_PER_ROW is set from them (section 2).
+     - first synthesis cell count
+     - no change, run planned
+   * - DR-12
+     - A 120-byte job ends with a beat that completes its first record and
+       leaves 20 bytes of a second. Since that beat completes a record, the 20
+       bytes were kept, and all records of the next job were shifted.
+     - serious
+     - A partial ending is defined by the bytes left after the last complete
+       record at s_axis_tlast. Any such bytes are dropped and flagged, even
+       when the beat completes a record (section 11).
+     - partial
+     - fixed in specification, test planned
+   * - DR-13
+     - The unit is asleep with the request high when rst_n is pulsed. The
+       request synchronizer still shows 0 just after the reset, and the
+       controller starts the wake sequence and opens the clamps of unpowered
+       tiles.
+     - serious
+     - After reset the controller stays isolated for a settle wait of 4 clk
+       cycles, until the live request has passed the synchronizer, and only
+       then chooses sleep or wake (section 12.4).
+     - sleep, resets, power-off simulation
+     - fixed in specification, test planned
+   * - DR-14
+     - A configuration beat as the first beat after reset closes a run that
+       holds no record. The last flag has no record to travel with. The packer
+       may then send nothing, send an empty beat with m_axis_tlast, or hang
+       waiting for a record.
+     - serious
+     - A close with no record since the previous close creates no run. It
+       sends no close transfer and no mask, and no output beat follows. The
+       configuration still takes effect (sections 8.1 and 10).
+     - config, partial
+     - fixed in specification, test planned
+   * - DR-15
+     - After a 7-record job on eight tiles, two equal keys A and B of the next
+       job leave as B, A if dealing continues at tile 7, and as A, B if it
+       restarts at tile 0. After a change to three tiles, a continuing pointer
+       picks the inactive tile 7.
+     - serious
+     - The first record of each run goes to tile 0, after a short run and
+       after a change of tile count as well (section 8.1).
+     - ties_jobs, config
+     - fixed in specification, test planned

@@ -1,0 +1,982 @@
+========================
+Mersin-SRT specification
+========================
+
+1. Function and data flow
+-------------------------
+
+Mersin-SRT is the record-sort unit of a storage offload accelerator. It sorts
+100-byte records by their leading 10-byte key. Records arrive packed on a
+512-bit AXI4-Stream input and leave on a 512-bit AXI4-Stream output as sorted
+runs of at most 192 records. The unit is built in ASAP7 for a core clock of
+800 MHz at the SS corner (0.63 V, 100 C).
+
+Data passes through the unit in five steps:
+
+1. The input realigner cuts the beat stream into records, at most one a cycle.
+2. Each 90-byte payload is written into a free slot of the run buffer, and the
+   key goes on with its 9-bit slot number.
+3. The key dealer hands the keys to the eight sort tiles in turn. Each tile
+   inserts its keys into one of its two rows of 24 cells while the other row
+   unloads the previous run.
+4. The merge tree merges the unloading rows of one run into a single sorted
+   stream of keys and slots.
+5. The output packer reads each payload back from the run buffer, joins it to
+   its key and packs the records onto the output stream.
+
+The tiles are on a switchable supply (VDD_SORT), which the board turns off
+when the accelerator is idle. The top holds all other units and is on the
+always-on supply VDD. It also holds the two pipeline registers of a
+neighbouring 256-bit bus, which crosses the die from north to south on a
+separate 1 GHz fabric clock and carries no data of the unit.
+
+At the full input rate of one 64-byte beat a cycle the unit takes 0.64 records
+a cycle. A run of 192 records then enters in 300 cycles and leaves in 300
+output beats.
+
+2. Levels and names
+-------------------
+
+The design has two levels. Their module names also name their sign-off
+configurations and limit files.
+
+=====  ==========  ====================  =====================  ========  ==================
+level  module      instances             supply                 routing   power grid
+=====  ==========  ====================  =====================  ========  ==================
+top    mersin_srt  one                   VDD (0.7 V), VSS       M1 to M7  M8 and M9
+tile   srt_tile    u_tile_0 to u_tile_7  VDD_SORT (0.7 V), VSS  M1 to M5  M6, ending in pins
+=====  ==========  ====================  =====================  ========  ==================
+
+Tiles 0 to 3 form the north row and tiles 4 to 7 the south row, each row
+numbered from west to east. The tile is hardened once and placed eight times,
+and the south row uses the same layout mirrored about the x axis.
+
+The parameter CELLS_PER_ROW sets the size of the tile. It defaults to 24 and
+is accepted from 20 to 26. It is a module default of srt_tile and srt_sort_row
+and is not overridden at any instance.
+
+The first estimates are 26,000 instances a tile and 18,000 in the top, which
+is 226,000 in all. The registers of the top alone suggest nearer 30,000 there
+(section 13). The counts of the first synthesis replace these estimates, and
+CELLS_PER_ROW is then set within its range to bring the tile nearest 26,000.
+
+3. Ports
+--------
+
+3.1 Top
+~~~~~~~
+
+The ports of mersin_srt are listed below. Transfer rules, timing at the ports
+and the outcome of competing requests are given in the Mersin-SRT interface.
+
+================  ===  =====  =======  ==============================================
+port              dir  width  clock    function
+================  ===  =====  =======  ==============================================
+clk               in   1               core clock, 800 MHz
+rst_n             in   1      async    core reset, active low
+fab_clk           in   1               fabric clock, 1 GHz
+fab_rst_n         in   1      async    bus pipeline reset, active low
+s_axis_tdata      in   512    clk      input bytes
+s_axis_tkeep      in   64     clk      byte count of the last beat of a job
+s_axis_tlast      in   1      clk      last beat of a job
+s_axis_tuser      in   1      clk      configuration beat
+s_axis_tvalid     in   1      clk      input beat valid
+s_axis_tready     out  1      clk      input beat accepted
+m_axis_tdata      out  512    clk      output bytes
+m_axis_tkeep      out  64     clk      byte count of the last beat of a run
+m_axis_tlast      out  1      clk      last beat of a run
+m_axis_tvalid     out  1      clk      output beat valid
+m_axis_tready     in   1      clk      output beat accepted
+fab_in_data       in   256    fab_clk  bus data from the north neighbour
+fab_in_valid      in   1      fab_clk  bus valid from the north neighbour
+fab_out_data      out  256    fab_clk  bus data to the south neighbour
+fab_out_valid     out  1      fab_clk  bus valid to the south neighbour
+pmu_sleep_req     in   1      async    sleep request from the chip's power controller
+pmu_sleep_ack     out  1      clk      sleep acknowledge, from a register
+bist_start        in   1      clk      memory test request
+bist_done         out  1      clk      memory test ended
+bist_fail         out  1      clk      memory test found a mismatch
+stat_busy         out  1      clk      unit holds a job, a slot or a record
+stat_err_partial  out  1      clk      partial record dropped (sticky)
+stat_err_count    out  1      clk      illegal tile count ignored (sticky)
+stat_err_bist     out  1      clk      memory test start refused (sticky)
+stat_err_wait     out  1      clk      payload write waited for a slot (sticky)
+stat_slots_used   out  10     clk      run buffer slots in use, 0 to 512
+scan_en           in   1      shift    scan shift enable
+scan_in           in   178    shift    scan chain inputs (section 13)
+scan_out          out  178    shift    scan chain outputs (section 13)
+================  ===  =====  =======  ==============================================
+
+3.2 Tile
+~~~~~~~~
+
+The ports of srt_tile are listed below. A key or run transfer takes place on a
+clk edge at which valid and ready are both 1. All tile outputs come straight
+from registers, and all inputs except run_ready go straight into registers.
+run_ready enables the shift of the unloading row.
+
+=========  ===  =====  =====================================================
+port       dir  width  function
+=========  ===  =====  =====================================================
+clk        in   1      tile clock, gated in the top
+rst_n      in   1      tile reset, synchronous, from the power controller
+scan_en    in   1      scan shift enable
+scan_in    in   16     scan chain inputs
+scan_out   out  16     scan chain outputs
+key_valid  in   1      key or close transfer valid
+key_ready  out  1      input FIFO not full
+key_data   in   80     key, record byte 0 on bits 79 to 72
+key_slot   in   9      run buffer slot of the record
+key_close  in   1      close transfer without a key, closes the filling row
+run_valid  out  1      head cell of the unloading row valid
+run_ready  in   1      head cell taken
+run_key    out  80     key of the head cell
+run_slot   out  9      slot of the head cell
+run_last   out  1      last record of the row, or the empty end
+run_empty  out  1      end transfer of a row that holds no key (with run_last)
+=========  ===  =====  =====================================================
+
+4. Clocks, resets and modes
+---------------------------
+
+4.1 Clocks
+~~~~~~~~~~
+
+The unit has two clocks, asynchronous to each other, and a shift mode that
+runs both slowly. No data crosses between clk and fab_clk.
+
+=======  =============  ================  ============  ===========================
+clock    port           period            uncertainty   drives
+                                          setup, hold
+=======  =============  ================  ============  ===========================
+clk      clk            1.25 ns           38 ps, 8 ps   all core logic, top and tiles
+fab_clk  fab_clk        1.0 ns            30 ps, 8 ps   the bus pipeline only
+shift    clk, fab_clk   10 ns (100 MHz)   38 ps, 8 ps   scan shift
+=======  =============  ================  ============  ===========================
+
+The asynchronous inputs of the clk domain are rst_n, through srt_reset_sync,
+and pmu_sleep_req, through srt_sync. Each is a two-flop synchronizer.
+fab_rst_n enters the fab_clk domain through a second srt_reset_sync.
+
+4.2 Resets
+~~~~~~~~~~
+
+Each clock has an active-low reset that is asserted asynchronously and
+released through a two-flop reset synchronizer. The tile reset is generated in
+the top. Only the reset synchronizers have an asynchronous clear. All other
+flops use a synchronous reset, because the kit's scan flops have no
+asynchronous reset. Data registers whose valid flop has a reset need no reset
+themselves.
+
+The resets and their minimum lengths are listed below.
+
+==========  ===============  =====================================  ===========================
+reset       domain           source                                 minimum length
+==========  ===============  =====================================  ===========================
+rst_n       clk, top         pin, through srt_reset_sync            4 clk cycles
+fab_rst_n   fab_clk, bus     pin, through srt_reset_sync            4 fab_clk cycles
+tile reset  clk, each tile   register in srt_pwr_ctrl (tile rst_n)  16 clk cycles, clocks running
+==========  ===============  =====================================  ===========================
+
+While a domain is in reset, no port accepts a transfer from the logic behind
+it. A reset of one domain leaves the other domains running.
+
+**Core reset.** A reset on rst_n alone returns the top to its reset state. All
+beats, records and slots in the top are discarded. An output run in progress
+ends without m_axis_tlast. The tile count returns to 8, the sticky flags and
+bist_done clear, and a running memory test is abandoned. The power controller
+enters its isolated state (section 12), in which the tiles are held in reset
+behind set clamps. After the settle wait it either runs the wake sequence,
+which resets the tiles again with their clocks running, or stays asleep. While
+rst_n is asserted, s_axis_tready, m_axis_tvalid and pmu_sleep_ack are 0 and
+bist_start is ignored. s_axis_tready falls with rst_n itself, so no beat is
+taken once rst_n is low. The bus pipeline is not affected.
+
+The synchronizer asserts the internal reset as soon as rst_n falls and
+releases it on the second clk edge after rst_n rises. Each control flop of the
+top clears on the first clk edge with the internal reset asserted, and the
+stream handshakes need only their ready and valid registers at 0. One edge
+therefore clears the top. rst_n may fall and rise at any phase of clk. A low
+time of 4 clk cycles spans at least three clk edges, and with the two release
+stages the internal reset is asserted on at least five. The margin over the
+single edge needed leaves room for register stages that placement may add to
+the reset net. The request synchronizer is not cleared by the reset. The power
+controller waits for it instead (section 12.4).
+
+**Bus reset.** A reset on fab_rst_n alone clears the valid flops of both bus
+pipeline stages. While it lasts, fab_out_valid is 0 and fab_in is ignored. The
+core keeps sorting and its ports are not affected. Both valid flops clear on
+the first fab_clk edge with the internal reset asserted, and the data
+registers carry no reset. As for rst_n, a low time of 4 fab_clk cycles spans
+at least three fab_clk edges, and the synchronizer adds two more.
+
+**Tile reset.** The tile reset is the rst_n port of each tile, driven from a
+register in srt_pwr_ctrl that is synchronous to clk. Inside the tile it is a
+synchronous reset of all control flops and acts only while the tile clock
+runs. It is asserted in the isolated state and in the wake sequence, and both
+occur only with the tiles drained and the input stopped. It therefore does not
+meet traffic. A tile in reset holds key_ready and run_valid at 0. Neither the
+dealer nor the merge tree can then transfer with it, and its clamps stay set
+until the reset has run its count.
+
+After VDD_SORT returns, the flops of the tile and the latches of its per-cell
+clock gates start at random values. The tile clock gate in the top passes its
+first edge one cycle after its enable rises. The per-cell gates take their
+enable, which includes the reset, in the first low phase of the tile clock,
+and all flops of the tile clear on the first tile clock edge. The tile is then
+clear two cycles after the controller enables its clock. The 16 cycles leave
+14 cycles of margin for register stages that placement may add to the reset
+net or to the clock enables.
+
+4.3 Modes
+~~~~~~~~~
+
+Timing is signed off in three modes at the top and two at the tile. Each mode
+is held by case analysis as listed below.
+
+=========  ==========  ====================================================
+mode       levels      case analysis
+=========  ==========  ====================================================
+func       top, tile   scan_en = 0, isolation enable = 0
+shift      top, tile   scan_en = 1, both clocks at 10 ns
+tiles_off  top         scan_en = 0, isolation enable = 1 (clamps set)
+=========  ==========  ====================================================
+
+5. Record format and byte order
+-------------------------------
+
+A record is 100 bytes long. Its first 10 bytes are the key, and byte 0 is the
+most significant. The key and payload are held in the bit order below.
+
+=======  ============  ==============  =====================================
+field    record bytes  bits            record byte k
+=======  ============  ==============  =====================================
+key      0 to 9        key[79:0]       key[79-8k:72-8k], byte 0 on key[79:72]
+payload  10 to 99      payload[719:0]  payload[8(k-10)+7:8(k-10)]
+=======  ============  ==============  =====================================
+
+On both streams, byte k of a beat is tdata[8k+7:8k], and byte 0 comes first in
+the stream. A job is the sequence of input beats from the first beat after the
+previous job up to its last beat, which has s_axis_tlast = 1. A configuration
+beat also ends an open job (section 10). A job begins on a new beat, and its
+records are packed from byte 0 of its first beat without gaps. Byte k of beat
+b of a job is therefore stream byte 64b + k, and record r of the job occupies
+stream bytes 100r to 100r + 99.
+
+s_axis_tkeep is read only on a beat with s_axis_tlast = 1. The byte count of
+that beat is the number of consecutive ones in s_axis_tkeep from bit 0. Other
+beats carry 64 bytes whatever their tkeep. A job of B beats whose last beat
+carries c bytes holds 64(B - 1) + c bytes, and its complete records are
+sorted. Bytes left after the last complete record are dropped (section 11).
+
+Each run leaves as one packet in the same byte layout. The packet begins on a
+new beat, holds the records of the run in sorted order without gaps, and ends
+with m_axis_tlast = 1 on its last beat. m_axis_tkeep is all ones except on the
+last beat, where bits 0 to c - 1 are ones for the c bytes that it carries. A
+run of R records takes ceil(100R / 64) beats and its last beat carries 100R -
+64(ceil(100R / 64) - 1) bytes. One record takes two beats, the second with 36
+bytes, and 192 records take 300 beats with a full last beat.
+
+6. Pipeline
+-----------
+
+The pipeline consists of the units below, one module each. The top holds all
+of them except the two modules of the tile.
+
+====================  ===================  ===============================================
+unit                  module               function
+====================  ===================  ===============================================
+input realigner       srt_in_align         registers beats, extracts at most one 800-bit record a cycle, decodes configuration beats, ends jobs
+slot allocator        srt_slot_alloc       512-bit free map, free count per bank, next free slot per bank, bank choice
+run buffer            srt_run_buffer       two banks of three srt_sram_256x256, write stage, read port, lane registers
+key dealer            srt_key_deal         deals key and slot to tiles 0 to n - 1, one key register per tile, run close and tile mask
+sort tile             srt_tile             input FIFO, compare sequencer, row swap, unload
+sort row              srt_sort_row         one row of CELLS_PER_ROW cells with their compare state
+merge tree            srt_merge            eight leaves, seven two-way nodes with skid buffers, 16-entry merge FIFO
+output packer         srt_out_pack         payload read, record assembly, 512-bit beats with tkeep and tlast
+configuration         srt_cfg              tile count, 1 to 8
+power controller      srt_pwr_ctrl         sleep handshake, isolation enable, tile reset, tile clock enables
+clamps                srt_iso_clamp        an AND gate on VDD on each tile output, one instance per tile
+memory test           srt_mbist            March C- on the six macros
+bus pipeline          srt_fab_pipe         two register stages of the neighbour's bus
+SRAM wrapper          srt_sram_256x256     fakeram7_256x256 with a test mux
+clock gate            srt_clock_gate       the kit's ICG cell, with test enable
+synchronizer          srt_sync             two-flop synchronizer
+reset synchronizer    srt_reset_sync       two-flop reset synchronizer
+====================  ===================  ===============================================
+
+Units pass work to each other over valid and ready handshakes on clk. A stall
+holds the units before it without loss. A 64-byte beat can end at most one
+100-byte record. The realigner therefore emits at most one record a cycle, and
+the merge tree can deliver one record a cycle.
+
+7. Run buffer
+-------------
+
+The run buffer holds 512 slots of 768 bits in six fakeram7_256x256 macros.
+Each macro is a single-port memory of 256 words of 256 bits with a one-cycle
+read. The macros form two banks of three lanes, and a slot number selects a
+bank and a word as below.
+
+=============  =========================================================
+field          meaning
+=============  =========================================================
+slot bit 8     bank
+slot bits 7:0  word in each of the three macros of the bank
+lane j         data bits 256j to 256j + 255 of the slot (j = 0, 1, 2)
+payload        data bits 0 to 719
+padding        data bits 720 to 767, written as 0
+=============  =========================================================
+
+In each cycle a bank performs one read or one write. The packer's reads always
+win. A write goes to the bank that is not being read, and when no read is made
+it goes to the bank with more free slots (bank 0 on a tie). A write that finds
+no free slot in its allowed bank waits, stalls the input for that cycle and
+sets stat_err_wait. A slot is freed when its payload is read. Read data
+returns to the packer 3 cycles after its request, through the lane read
+registers.
+
+The slots in use are bounded by what the unit can hold between the write of a
+payload and its read. The largest case arises under output back-pressure, and
+its parts are listed below as first estimates.
+
+=============================================================  ==============
+holder                                                         slots at most
+=============================================================  ==============
+unloading rows, one run                                        192
+filling rows, the next run                                     192
+merge FIFO, records of the run before                          16
+merge tree leaves and skid buffers, records of the run before  about 30
+tile input FIFOs                                               16
+dealer key registers                                           8
+write stage and packer                                         about 6
+total                                                          about 460
+=============================================================  ==============
+
+At least about 50 slots therefore stay free. Because writes go to the emptier
+bank whenever there is no read, a run does not fill a 256-slot bank, and no
+write is expected to wait.
+
+8. Sort tile
+------------
+
+8.1 Dealing
+~~~~~~~~~~~
+
+Record i of a run goes to tile i mod n, where n is the tile count of the run.
+The first record of each run goes to tile 0, after a short run and after a
+change of tile count as well. The dealer holds one key register per tile,
+which drives that tile's key port.
+
+A run closes when it reaches n x CELLS_PER_ROW records (192 with eight tiles),
+at the end of a job, or before a configuration beat takes effect. On a close
+the dealer sends a close transfer (key_close = 1, no key) to each of tiles 0
+to n - 1, including tiles that received no key of the run, and passes the
+run's tile mask (tiles 0 to n - 1 set) to the merge tree. A close with no
+record dealt since the previous close creates no run. It sends no close
+transfer and no mask, and no output beat follows.
+
+8.2 Rows and insertion
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile holds two rows of CELLS_PER_ROW cells. Each cell stores a valid bit, an
+80-bit key and a 9-bit slot, and cell 0 is the head. One row fills while the
+other unloads. The rows swap when the filling row has closed and the unloading
+row is empty.
+
+A key is compared one byte a cycle, most significant first, against all stored
+keys of the filling row. Each cell keeps a two-bit result (equal so far,
+stored less, stored greater). In the cycle of the last byte the key is
+inserted. A cell whose stored key is greater than the new key, or that is
+empty, takes the contents of its neighbour toward the head, and the first such
+cell takes the new key. A stored key equal to the new key counts as not
+greater, and the new key is placed after the equal keys already stored. Sort
+order is ascending, and bytes compare as unsigned values.
+
+The insertion is one cycle by architecture. The last byte compare, the
+decision from the neighbour's result and the 89-bit load form the longest path
+of the tile, and the RTL must meet it at placement (section 17.4).
+
+8.3 Schedule
+~~~~~~~~~~~~
+
+The tile takes 11 cycles for each key, as below.
+
+=========  ==========================================================
+cycle      action
+=========  ==========================================================
+0          key taken from the input FIFO into the compare register
+1 to 9     bytes 0 to 8 compared against the filling row
+10         byte 9 compared and the key inserted
+=========  ==========================================================
+
+A close transfer takes one cycle and closes the filling row. The two-entry
+input FIFO holds a close and the first key of the next run while the last key
+of a run is inserted.
+
+At the full input rate a tile receives one record in eight, and eight records
+fill 12.5 beats. Successive keys of a tile therefore arrive 12 or 13 cycles
+apart. Eight tiles take 8 / 11 = 0.727 keys a cycle against the 0.64 offered,
+a margin of 13.6%. In the 300 cycles in which a run of 192 records arrives,
+each tile receives 24 keys and a close, which take 24 x 11 + 1 = 265 cycles.
+
+8.4 Unloading
+~~~~~~~~~~~~~
+
+The unloading row presents its head cell on the run port from a register. Each
+transfer shifts the row one cell toward the head. The last record of the row
+carries run_last = 1. A closed row that holds no key gives one transfer with
+run_empty = 1 and run_last = 1. Each row of a run thus ends with an end
+marker, and a short run is merged in the same way as a full one.
+
+Each cell has a clock gate. It is enabled in the cycles in which the cell
+loads (insertion, unload shift or reset), and scan_en is its test enable.
+
+9. Merge and packing
+--------------------
+
+9.1 Merge tree
+~~~~~~~~~~~~~~
+
+The merge tree has one leaf for each tile and seven two-way nodes in three
+levels. Each leaf takes its tile's clamped run port and drives run_ready from
+a register. Each node passes the smaller of its two head keys through a skid
+buffer. On equal keys the input with the lower tile numbers wins. For equal
+keys, all records of a lower tile therefore leave before those of a higher
+tile.
+
+The tree takes one tile mask for each run. A tile outside the mask contributes
+nothing to the run. The run has ended when each tile in its mask has delivered
+its end marker, and its last record then enters the merge FIFO with a last
+flag. The merge FIFO holds key, slot and last flag for 16 records. Since a
+close without records creates no run, each run has a last record.
+
+The output order of a run is therefore sorted by key, then by tile, then by
+arrival within the tile. The order is fully defined, though not stable across
+tiles, and the reference model reproduces it exactly.
+
+9.2 Merge FIFO depth
+~~~~~~~~~~~~~~~~~~~~
+
+A full run arrives in 300 cycles and leaves in 300 beats. The output therefore
+has no spare cycle. The tree runs ahead of the packer by the depth of the
+merge FIFO, which lets each tile empty its unloading row before its filling
+row closes. When a run closes, its first record reaches the FIFO about 20
+cycles later, a first estimate made of the last insertion, the close and swap,
+the leaf and three tree levels, and the payload read. During that time the
+packer must keep sending the previous run at 0.64 records a cycle, which takes
+20 x 0.64 = 12.8 records. The FIFO therefore needs at least 13 entries. It has
+16, three entries or about 4.7 cycles of margin.
+
+9.3 Packer
+~~~~~~~~~~
+
+The packer pops the merge FIFO, requests the payload of each record from the
+run buffer and joins it to the key as a 100-byte record. It packs records onto
+64-byte beats in the layout of section 5, and 16 records fill 25 beats. It
+requests a payload only when it has room for the returned data, so
+back-pressure on m_axis stalls the read side without loss.
+
+The tree root, the merge FIFO and the packer insert no idle cycle between
+runs. Each run begins on a new beat, which costs no cycle for a full run
+because 192 records fill 300 beats.
+
+10. Configuration
+-----------------
+
+A beat with s_axis_tuser = 1 is a configuration beat. It carries the tile
+count in the field below.
+
+============  ===============  ====================================
+field         bits             meaning
+============  ===============  ====================================
+tile count    tdata[3:0]       1 to 8 legal, 0 and 9 to 15 illegal
+unused        tdata[511:4]     ignored
+tkeep, tlast  s_axis_tkeep,    ignored
+              s_axis_tlast
+============  ===============  ====================================
+
+A configuration beat first closes the current run with the old count. A legal
+count then takes effect for the next run, whose length is count x
+CELLS_PER_ROW records. An illegal count is ignored and sets stat_err_count,
+and the current run still closes. A configuration beat also ends an open job.
+If bytes of an incomplete record are left, they are dropped and
+stat_err_partial is set. The tile count is 8 after reset.
+
+A lower count strands no records, since each run carries its tile mask. The
+clock of a tile at or above the count stops only once both of its rows are
+empty (section 12.5).
+
+11. Error handling and status
+-----------------------------
+
+An error does not stop the unit. Each error sets a sticky status flag that
+clears only at rst_n. The errors and the responses are listed below.
+
+================  ==================================================  =========================================
+flag              case                                                response
+================  ==================================================  =========================================
+stat_err_partial  1 to 99 bytes left after the last complete record   bytes dropped, complete records sorted,
+                  at a tlast beat or a configuration beat             next job starts aligned
+stat_err_count    configuration beat with count 0 or 9 to 15          count ignored, current run closed
+stat_err_bist     bist_start while the unit is busy                   start ignored, traffic not affected
+stat_err_wait     payload write without a free slot in its bank       write waits, input stalled that cycle
+================  ==================================================  =========================================
+
+The left-over bytes are dropped even when the tlast beat also completes a
+record. A job of 120 bytes therefore gives one record and drops 20 bytes. The
+status outputs, stat_busy and stat_slots_used among them, and their timing are
+given in the Mersin-SRT interface, section 2.
+
+12. Power sequencing
+--------------------
+
+12.1 Supplies and clamps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The board switches VDD_SORT off when the accelerator is idle. The die has no
+power switches and no level shifters, since both supplies are 0.7 V and share
+VSS. Each tile output passes through an AND gate on VDD in the top
+(srt_iso_clamp), placed beside the tile's pins, and is clamped to 0 while
+isolation is set. A clamped ready, valid or scan output is 0, which is the
+idle value of each. scan_en opens the clamps of the tiles' scan_out so that
+shift works in any power state. With the tiles off these outputs are unknown
+in shift, and they reach only the top's scan_out ports.
+
+The UPF describes the two power domains, their supply ports and nets, the
+supply states, and the clamps as an isolation strategy on the tile outputs
+located in the parent.
+
+12.2 Controller states
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power controller moves through the states below. Its handshake with the
+chip's power controller is a four-phase request and acknowledge.
+
+=========  ======  ==========  ===========  ===  ==================  ==================================
+state      clamps  tile reset  tile clocks  ack  input               left when
+=========  ======  ==========  ===========  ===  ==================  ==================================
+isolated   set     asserted    stopped      0    held off            4 cycles after the reset ends
+waking     set     asserted    running      1    held off            16 cycles have passed
+awake      open    released    running      0    accepted            the request is seen
+draining   open    released    running      0    up to the job end   the unit is idle and no test runs
+asleep     set     asserted    stopped      1    held off            the request falls
+=========  ======  ==========  ===========  ===  ==================  ==================================
+
+The isolated state is left for asleep when the synchronized request is 1 and
+for waking otherwise. Waking entered from a reset keeps the acknowledge low.
+At the end of waking the controller releases isolation, then the tile reset,
+drops the acknowledge and enters awake. At the end of draining it sets
+isolation, asserts the tile reset, stops the tile clocks and enters asleep.
+
+12.3 Sleep and wake
+~~~~~~~~~~~~~~~~~~~
+
+On a request the top keeps accepting input up to the last beat of the open
+job, or stops at once if no job is open. It then holds s_axis_tready low and
+drains all runs, until no slot is in use, the merge path is empty and the
+tiles are empty. A memory test that is running is allowed to end. The
+controller then sets isolation, asserts the tile reset, stops the tile clocks
+and raises pmu_sleep_ack. The chip's power controller then switches VDD_SORT
+off.
+
+To wake, the chip's power controller restores VDD_SORT and waits until it is
+stable before it drops the request. The top then runs the tile clocks with the
+tile reset asserted for 16 cycles. It releases isolation, then the tile reset,
+and drops pmu_sleep_ack. Only then may s_axis_tready rise. A request is not
+withdrawn before its acknowledge, and a sequence once started is completed.
+The memory test can run while the unit is asleep.
+
+12.4 Reset state and settle wait
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset state of the controller is the isolated state, with pmu_sleep_ack
+low. A core reset therefore cannot open the clamps of unpowered tiles. After
+the internal reset ends, the controller stays isolated for a settle wait of 4
+clk cycles. It then goes to the asleep state if the synchronized request is 1,
+and otherwise runs the wake sequence, which clocks the tiles under reset and
+clears any rows left from before the reset.
+
+The wait lets the live request pass the whole synchronizer before the
+controller decides. The synchronizer needs two clk edges to show the level of
+the pin, a request that changes near the end of the reset can take one more
+edge to resolve, and the controller registers its decision on the fourth.
+
+12.5 Tile clocks
+~~~~~~~~~~~~~~~~
+
+The clock of each tile is gated in the top. The enable of tile t is set when
+the controller runs the tile clocks and either t is below the current tile
+count or tile t still holds a key or an unfinished row. The top tracks the
+second condition from the transfers on the tile's ports.
+
+13. Scan
+--------
+
+After synthesis, scan flops replace all flops except those of the
+synchronizers, and the chains are stitched by location after global placement.
+A chain stays within one supply and one clock and holds at most 350 flops.
+Clock gates take scan_en on their test enable. Keeping the synchronizer flops
+out of the chains also ensures that no chain ends on the first stage of a
+synchronizer.
+
+The chains and their first-estimate lengths are listed below.
+
+=====  =======  ======  ======================  =============
+level  clock    chains  flops (first estimate)  flops a chain
+=====  =======  ======  ======================  =============
+tile   clk      16      about 4,800             about 300
+top    clk      48      about 12,500            about 260
+top    fab_clk  2       514                     257
+=====  =======  ======  ======================  =============
+
+A tile of 24 cells a row holds 4,320 flops in its two rows (48 cells of 90
+bits), about 100 for the cells' compare results, 180 in the input FIFO and
+about 200 in the compare register, head register and sequencer. At 26 cells a
+row the total is about 5,160, or 323 a chain. Sixteen chains therefore hold
+the whole accepted range of CELLS_PER_ROW. The top's largest registers are the
+realigner and packer (about 2,200 and 2,500), the merge tree (about 2,500),
+the merge FIFO (1,440), the write stage and lane registers (about 2,400), the
+dealer (about 750) and the free map (512). Its 48 chains hold up to 16,800
+flops, a third more than the estimate. The bus pipeline has two stages of 257
+flops on fab_clk.
+
+Each tile has 16 chains on its scan ports, and the top connects them straight
+to its scan ports, so that no tile chain passes through a top flop or the far
+side of a clamp. The index map of scan_in and scan_out is below.
+
+==============  ===================================================
+index           chain
+==============  ===================================================
+16t + c         chain c (0 to 15) of tile t (0 to 7)
+128 to 175      top chains 0 to 47 on clk
+176, 177        top chains 0 and 1 on fab_clk
+==============  ===================================================
+
+In the RTL, scan_out[15:0] of the tile and scan_out[177:128] of the top are
+tied to 0 until the chains are stitched. Top scan_out[127:0] come from the
+tiles through their clamps.
+
+14. Memory test
+---------------
+
+srt_mbist runs March C- on all six macros at once through the test mux of each
+srt_sram_256x256 wrapper. It writes and reads all-zero and all-one words. The
+elements are listed below.
+
+=======  ==========  ===============
+element  order       operations
+=======  ==========  ===============
+1        up          w0
+2        up          r0, w1
+3        up          r1, w0
+4        down        r0, w1
+5        down        r1, w0
+6        up          r0
+=======  ==========  ===============
+
+Ten operations a word on 256 words take 2,560 cycles, and the test takes about
+2,600 cycles with its pipeline. It starts only when the unit is idle (no job
+open, no slot in use, the merge path empty), with the tiles on or off. The
+input is stalled while it runs. A start while the unit is busy is ignored and
+sets stat_err_bist, because the test overwrites all slots. A start while a
+test runs is ignored without a flag. A sleep request during a test waits for
+the test to end.
+
+The kit's simulation model of the macro ORs writes into the stored word. The
+project simulates the macro with a behavioural model in which a write replaces
+the word and a read takes one cycle, and which can plant a stuck bit.
+
+15. Floorplan
+-------------
+
+The figures of this section are first estimates, derived from the cell
+estimates and the macro size. The first synthesis replaces them.
+
+15.1 Sizes
+~~~~~~~~~~
+
+**Tile.** A tile has about 26,000 instances, of which about 4,800 are flops.
+At 0.36 um2 for a scan flop (SDFHx1) and an average of 0.10 um2 for the other
+cells, its cells take about 3,850 um2. At 58% utilization the tile needs about
+6,640 um2, which at an aspect of 2.5 is 51.5 x 129 um. The tile is therefore
+about 52 x 130 um (6,760 um2).
+
+**Lanes.** The macro fakeram7_256x256 is 33.25 um wide and 84.0 um tall, with
+all 523 signal pins on its left edge on M4. A lane is two macros facing a
+column of about 20 um, which is 33.25 + 20 + 33.25 = 86.5 um, and three lanes
+take about 260 um. The column holds the lane's write register, read mux and
+read register and the wrappers' test muxes (about 300 um2), and hold buffers
+for the macros' 50 ps hold at all corners, about five an input on 532 inputs
+(40 to 190 um2). With a halo of 2 um beside each macro, the column has about
+16 x 84 = 1,340 um2 of rows. It is then below 40% utilized and leaves room for
+its 1,046 macro pins to be routed.
+
+**Spine.** The spine is the macro row (84 um) between two interface strips of
+about 23 um, which is 130 um tall. Its width is the three lanes and a west end
+of 40 um for the stream logic, 300 um in all. A tile row is 4 x 52 + 3 x 12 =
+244 um wide, which leaves 56 um free at the west end of each tile band.
+
+**Die.** The die is 300 um wide, six bump columns at 50 um. Its height is two
+edge strips of 12 um, two tile rows and the spine, 414 um, rounded up to 430
+um so that it holds nine bump rows (15 + 8 x 50 + 15 um). The extra 16 um form
+a gap of 8 um between each tile row and the spine.
+
+**Top logic.** At 30,000 instances the top's cells take about 6,300 um2. The
+die has about 58,000 um2 of rows outside the tiles and macros. The top is
+therefore sized by its macro row, its tile rows and its pins rather than by
+its cells.
+
+15.2 Regions
+~~~~~~~~~~~~
+
+The regions of the die are listed below, from the first estimates.
+
+=======================  ==================  ===========================================================
+region                   size                content
+=======================  ==================  ===========================================================
+tile                     about 52 x 130 um   58% utilization, aspect about 2.5, pins on the edge facing the spine
+channel between tiles    12 um at most       bus repeaters, VDD straps, separation of the grids
+lane column              about 20 um         lane write register, read mux and register, hold buffers
+north and south strips   12 um at most       bus port buffers
+gap, tile row to spine   about 8 um          separation of the grids
+spine                    about 300 x 130 um  interface strips, macro row, west stream logic
+west end of a tile band  about 56 x 130 um   stream logic, slot allocator, packer
+die                      about 300 x 430 um  two tile rows, spine, edge strips
+=======================  ==================  ===========================================================
+
+15.3 Placement
+~~~~~~~~~~~~~~
+
+Tiles are placed by instance name, R0 in the north row and MX in the south
+row, so that their pins face the spine. The tiles of a row stand at the east
+end of their band, 64 um apart. The six macros form one row across the spine
+in three lanes. In each lane the macro of bank 0 is mirrored (MY, pins east)
+and the macro of bank 1 is not (R0, pins west), so that both face the lane
+column. Adjacent lanes stand back to back.
+
+Each tile's key register, clamps and merge leaf sit in the interface strip
+beside its pins. The merge tree's root and the merge FIFO lie between the
+interface strips and the west end. The realigner, slot allocator and packer
+fill the west end of the spine beside the stream ports and spread into the
+free west ends of the tile bands.
+
+A trial placement of one lane alone, with its clock tree, hold repair at the
+fast corner and global routing, confirms the width of the lane column before
+the top floorplan is fixed.
+
+15.4 Pins
+~~~~~~~~~
+
+Pins are placed by interface on the edges below.
+
+==========================  ========================  ======
+interface                   edge                      layers
+==========================  ========================  ======
+s_axis, m_axis, clk, rst_n  west edge of the spine    M4, M6
+fab_in, fab_clk, fab_rst_n  north edge of the die     M7
+fab_out                     south edge of the die     M7
+pmu, bist, stat, scan       east edge of the spine    M4, M6
+tile ports                  tile edge facing spine    M5
+==========================  ========================  ======
+
+The west edge carries about 1,160 stream pins on 130 um, or 8.9 a um. M4 and
+M6 at twice their track pitch (96 and 128 nm) give about 18 pins a um, twice
+what is needed. A tile has 220 pins on its 52 um edge, which M5 at twice its
+track pitch holds with room to spare.
+
+15.5 Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Supply comes from a 50 um bump array aligned to the floorplan, six columns by
+nine rows. Rows over the tiles carry VDD_SORT and VSS, and rows over the spine
+carry VDD and VSS. Each row alternates supply and VSS bumps, offset by one
+column from the next row. The spine holds three bump rows, because VDD feeds
+the six macros (60 mW) and all top logic, and a single row was estimated to
+exceed the top's drop share from the macros alone. Each tile row lies under
+three rows.
+
+M8 and M9 carry the mesh and run dense over the macro row. M9 straps are cut
+where a bump row changes supply. The grid of each tile ends in M6 pins, which
+the top reaches through M7 vias. The channels, gaps and edge strips get VDD on
+M7 straps from the grid of the spine. Static drop is computed with points on
+M9 under each bump as the sources. A static drop estimate on the top
+floorplan, with the bumps, the macros at 10 mW and the estimated logic power,
+is run before placement.
+
+15.6 Bus
+~~~~~~~~
+
+The neighbour's bus crosses both tile rows on M7, which the tiles leave free.
+It is registered twice in the spine, once in each interface strip. It thus
+takes 2 fabric cycles from north to south against the neighbour's budget of 4.
+Its registers and buffers stand only in the spine, the channels and the edge
+strips, all on VDD. Each of the three segments is at most about 160 um of M7
+(north edge to the north strip, across the macro row, south strip to the south
+edge), against 520 ps of the fabric period that the 450 ps port delay and 30
+ps of uncertainty leave.
+
+16. Clocking
+------------
+
+clk enters at the west edge. One tree in the top drives the top's flops, the
+eight tile clock gates and the clock pins of the six macros. The tile clock
+gates stand in the interface strips beside each tile's clock pin. The tree is
+balanced to the flops inside the tiles, with the tile's clock insertion taken
+from its timing views. The macros' clock pins are left off the tree when it is
+built and are then joined to the register tree, so that each macro is clocked
+with the lane registers that feed and read it. This keeps the hold repair at
+the macros' inputs small.
+
+Each tile builds a tree from its clock pin to its flops and per-cell gates.
+fab_clk has a separate small tree to the 514 flops of the bus pipeline in the
+two interface strips.
+
+The clock gates are listed below. All are srt_clock_gate, and their enables
+come from registers.
+
+===============  ======================  =================  ===========  ==================================================
+gate             placed                  count              test enable  enable
+===============  ======================  =================  ===========  ==================================================
+tile clock gate  top, beside the tile    8                  scan_en      tile clocks on, and tile below the count or in use
+cell clock gate  tile, beside the cell   2 x CELLS_PER_ROW  scan_en      the cell loads (insertion, unload shift or reset)
+===============  ======================  =================  ===========  ==================================================
+
+17. Timing budgets
+------------------
+
+17.1 Clocks
+~~~~~~~~~~~
+
+All paths are timed with 5% early and late derates on cells and nets. The time
+that each clock leaves after uncertainty is listed below.
+
+=======  ========  ==================  ==================
+clock    period    setup uncertainty   left for the path
+=======  ========  ==================  ==================
+clk      1,250 ps  38 ps               1,212 ps
+fab_clk  1,000 ps  30 ps               970 ps
+shift    10 ns     38 ps               9,962 ps
+=======  ========  ==================  ==================
+
+clk and fab_clk are asynchronous clock groups, since no data crosses between
+them. The paths into the first flop of each synchronizer (rst_n, fab_rst_n,
+pmu_sleep_req) are not timed, because that flop exists to take an arrival at
+any time. Any other exception carries its reason in the constraints.
+
+17.2 Ports
+~~~~~~~~~~
+
+Port budgets are counted from the mean clock arrival at the registers. Minimum
+external delays are 0 ps. Inputs are driven by BUFx2_ASAP7_75t_R and outputs
+are loaded with 5 fF. The budgets are listed below.
+
+==============================  ==============  ===================
+ports                           external delay  left inside
+==============================  ==============  ===================
+top inputs on clk               500 ps          712 ps
+top outputs on clk              625 ps          587 ps
+fab_in                          450 ps          520 ps
+fab_out                         450 ps          520 ps
+all top ports, shift mode       4.0 ns          5.96 ns
+tile inputs                     500 ps (40%)    712 ps
+tile outputs                    500 ps (40%)    712 ps
+==============================  ==============  ===================
+
+Paths between the top and a tile run from register to register. The tile's
+constraints give the outside 40% of the period on each input and output, so
+the top's part of such a path (register, wire and clamp) must fit in 500 ps,
+including the skew between the top's and the tile's clocks. Flat timing of the
+whole die checks the sum.
+
+17.3 Static drop
+~~~~~~~~~~~~~~~~
+
+The static drop limit is 3% at 1.25 times peak power. Static drop is linear in
+current. This equals 3 / 1.25 = 2.4% at peak power. Peak power is the
+full-rate workload of random keys with every row inserting, with each macro
+counted as 10 mW. Drops of the two levels add. The 2.4% is therefore shared
+out as below.
+
+=====  =============  ==============  =================================
+level  share at peak  at 0.7 V        path
+=====  =============  ==============  =================================
+top    2.0%           14.0 mV         bumps to its cells and the tile pins
+tile   0.4%           2.8 mV          tile pins to its cells
+sum    2.4%           16.8 mV         21 mV (3%) at 1.25 times peak
+=====  =============  ==============  =================================
+
+17.4 Paths to watch
+~~~~~~~~~~~~~~~~~~~
+
+The insertion path of the tile is the longest of the design (section 8.2). If
+a cell's gate enable is taken from its compare result, the path ends at the
+gate, whose clock arrives ahead of the cell's flops, and it loses that
+insertion delay. run_ready is the one tile input that does not end in a
+register. It drives the shift of the unloading row, about 2,200 flops, within
+the 712 ps left inside the tile. The macros need 50 ps of hold on all inputs
+at all corners.
+
+17.5 Other targets
+~~~~~~~~~~~~~~~~~~
+
+The remaining implementation targets are listed below.
+
+==================================  ================================================
+target                              limit
+==================================  ================================================
+SLVT share of cells                 35% at most at each level
+tile utilization                    58%
+channels between tiles              12 um at most
+scan chain length                   350 flops at most, one supply and clock a chain
+bus, north to south                 4 fabric cycles at most, registers and buffers on VDD
+==================================  ================================================
+
+18. Verification
+----------------
+
+The reference model is independent of the RTL and reproduces the output order
+of section 9.1 exactly. The top-level testbench is self-checking. Its
+scoreboard compares each output beat with the model, and a watchdog ends any
+run that stops making progress. The runs of the testbench, selected by +test,
+are listed below.
+
+============  ================================================================================
++test         stimulus and checks
+============  ================================================================================
+workload      full-rate random keys, m_axis_tready at 1, at least 10 full runs, throughput figure
+ties_jobs     equal keys within and across tiles, jobs of 1, 3, 4, 7, 8, 100, 196 and 200 records back to back, first record of each run on tile 0
+partial       jobs of 120, 150 and 164 bytes each followed by a normal job, a configuration beat inside a job, 192 records and a 20-byte remainder
+config        counts 8, 4, 8 after a job end and in mid-stream, counts 0 and 9, a configuration beat as the first beat after reset and after a finished job
+backpressure  m_axis_tready low for 2,000 cycles and in random patterns, peak of stat_slots_used, any write wait
+resets        each reset alone in mid-traffic at its minimum length, an access in the first cycle after it ends, both resets together, random start states, rst_n in each cycle of a request crossing its synchronizer
+sleep         sleep requests in mid-record, in mid-run, on the last beat of a job and beside a configuration beat, rst_n at minimum length while asleep and in each step of sleep and wake, a request during a memory test
+bist          a test on an idle unit that passes, a start in mid-job that is refused and flagged, a planted stuck bit that fails, a test while asleep
+============  ================================================================================
+
+The workload run sends one job of at least 10 full runs (1,920 records in
+3,000 beats) with no idle input cycle. Each tile then inserts a key once in 12
+or 13 cycles, which is the peak activity used for power. The run prints FIGURE
+records_per_kcycle, the records accepted on s_axis per 1000 clk cycles. The
+count covers whole 25-beat groups (16 records each) from the first beat of the
+third run to the end of the stream. A full stream gives exactly 640, which is
+the goal, and a single lost input cycle in the window brings the figure below
+it. The run also checks that the output stays valid without a gap (Mersin-SRT
+interface, section 4.4).
+
+Further checks run outside the testbench, as listed below.
+
+==========================  ===========================================================================
+check                       content
+==========================  ===========================================================================
+power-off simulation        tile outputs driven to X while isolated, clamps hold, rst_n while asleep, wake, reset and a sort that matches the model
+four-state boot             no control output unknown after reset, with the tile flops starting at X
+scan shift simulation       a pattern flushed through every chain of both levels
+lane trial placement        one lane alone with its tree, hold repair at the fast corner and global routing, column utilization and overflow
+floorplan drop estimate     static drop on the top floorplan before placement, with bumps, macros at 10 mW and estimated logic power
+first synthesis cell count  counts of both levels against 26,000 and 18,000, SLVT share, choice of CELLS_PER_ROW
+==========================  ===========================================================================
+
+No result exists yet. The figures in this specification are design values and
+first estimates, and measured figures are recorded with the runs that give
+them.
