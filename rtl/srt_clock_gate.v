@@ -1,0 +1,18 @@
+//------------------------------------------------------------------------------
+// srt_clock_gate.v  Clock gate on the kit ICG cell
+//------------------------------------------------------------------------------
+module srt_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx2_ASAP7_75t_R u_icg (
+        .GCLK (gated_clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .CLK  (clk)
+    );
+
+endmodule
