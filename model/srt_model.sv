@@ -11,7 +11,7 @@ package srt_model_pkg;
   localparam int RECORD_BYTES     = 100;
   localparam int KEY_BYTES        = 10;
   localparam int BEAT_BYTES       = 64;
-  localparam int CELLS_PER_ROW    = 24;
+  localparam int CELLS_PER_ROW    = 26;
   localparam int TILE_COUNT_MAX   = 8;
   localparam int TILE_COUNT_RESET = 8;
 

@@ -2,7 +2,7 @@
 // srt_cfg.v  Tile count register and run length
 //------------------------------------------------------------------------------
 module srt_cfg #(
-    parameter CELLS_PER_ROW = 24
+    parameter CELLS_PER_ROW = 26
 ) (
     input  wire       clk,
     input  wire       rst_n,

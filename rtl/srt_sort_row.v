@@ -2,7 +2,7 @@
 // srt_sort_row.v  Insertion row of one sort tile
 //------------------------------------------------------------------------------
 module srt_sort_row #(
-    parameter CELLS_PER_ROW = 24
+    parameter CELLS_PER_ROW = 26
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -2,7 +2,7 @@
 // srt_tile.v  Sort tile with two insertion rows
 //------------------------------------------------------------------------------
 module srt_tile #(
-    parameter CELLS_PER_ROW = 24
+    parameter CELLS_PER_ROW = 26
 ) (
     input  wire        clk,
     input  wire        rst_n,

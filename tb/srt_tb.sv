@@ -21,6 +21,7 @@ module srt_tb;
   localparam int WATCHDOG_CYCLES   = 4000;
   localparam int TEST_CYCLES_MAX   = 40000;
   localparam int BEATS_PER_GROUP   = 25;
+  localparam int FULL_RUN          = 8 * CELLS_PER_ROW;
   localparam int RECORDS_PER_GROUP = 16;
 
   // Edges with the request high after which a new job may no longer start
@@ -1025,7 +1026,7 @@ module srt_tb;
   endtask
 
   task automatic run_ties();
-    int sizes [8] = '{1, 3, 4, 7, 8, 100, 196, 200};
+    int sizes [10] = '{1, 3, 4, 7, 8, 100, 196, 200, FULL_RUN + 4, FULL_RUN + 8};
     int tie_modes [4] = '{KEY_EQUAL, KEY_FEW, KEY_LAST_BYTE, KEY_FIRST_BYTE};
 
     power_on_reset(1'b0);
@@ -1034,11 +1035,11 @@ module srt_tb;
       send_job(sizes[i], KEY_RANDOM);
     foreach (sizes[i])
       send_job(sizes[i], tie_modes[i % 4]);
-    send_job(192, KEY_EQUAL);
+    send_job(FULL_RUN, KEY_EQUAL);
     new_key_sets();
-    send_job(192, KEY_FEW);
-    send_job(192, KEY_LAST_BYTE);
-    send_job(192, KEY_EXTREMES);
+    send_job(FULL_RUN, KEY_FEW);
+    send_job(FULL_RUN, KEY_LAST_BYTE);
+    send_job(FULL_RUN, KEY_EXTREMES);
     send_job(200, KEY_DESCENDING);
     send_job(50, KEY_ASCENDING);
     wait_idle("ties");
@@ -1081,7 +1082,7 @@ module srt_tb;
       fail("no partial: model flagged a drop");
 
     // a full run then 20 bytes: no empty run, flag set
-    send_job(192, KEY_RANDOM, 20);
+    send_job(FULL_RUN, KEY_RANDOM, 20);
     send_job(5, KEY_RANDOM, 99);
     send_job(3, KEY_RANDOM);
     wait_idle("full run then 20 bytes");
@@ -1112,9 +1113,9 @@ module srt_tb;
     send_job(150, KEY_LAST_BYTE);
     send_config(2);
     send_job(60, KEY_RANDOM);
-    send_job(192, KEY_RANDOM, 0, 1'b1);
+    send_job(FULL_RUN, KEY_RANDOM, 0, 1'b1);
     send_config(8);
-    send_job(192, KEY_RANDOM, 0, 1'b1);
+    send_job(FULL_RUN, KEY_RANDOM, 0, 1'b1);
     send_config(8);
     send_config(8);
     wait_idle("counts mid-stream");
