@@ -7,10 +7,11 @@ BUILD        := build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
--include mk/synth.mk
--include mk/tile.mk
--include mk/top.mk
--include mk/check.mk
+include mk/synth.mk
+include mk/tile.mk
+include mk/top.mk
+include mk/check.mk
+include mk/ci.mk
 
 .PHONY: all test signoff clean
 

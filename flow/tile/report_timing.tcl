@@ -1,0 +1,44 @@
+#------------------------------------------------------------------------------
+# report_timing.tcl  Slack, worst paths and area of a tile stage
+#------------------------------------------------------------------------------
+
+set report [file join $build_dir reports $stage_output.timing.rpt]
+set worst  [file join $build_dir reports $stage_output.paths.tsv]
+
+# Worst paths of each kind, one line each, with the cells between the ends
+proc path_rows {table kind args} {
+    global report_paths
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $report_paths \
+                          -endpoint_path_count 1 -sort_by_slack {*}$args] {
+        set points [get_property $path_end points]
+        set levels -1
+        foreach point $points {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+                incr levels
+            }
+        }
+        puts $table [format "%s\t%.1f\t%.1f\t%d\t%s\t%s" $kind \
+            [get_property $path_end slack] [get_property [lindex $points end] arrival] $levels \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+}
+
+set table [open $worst w]
+puts $table "kind\tslack_ps\tarrival_ps\tlevels\tstartpoint\tendpoint"
+path_rows $table reg_to_reg -from [all_registers -clock_pins] -to [all_registers -data_pins]
+path_rows $table in_to_reg  -from [all_inputs] -to [all_registers -data_pins]
+path_rows $table reg_to_out -from [all_registers -clock_pins] -to [all_outputs]
+close $table
+
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $report
+report_checks -path_delay min -group_path_count 1 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+puts "report: $report, worst paths in $worst"

@@ -1,0 +1,147 @@
+#------------------------------------------------------------------------------
+# queries.tcl  Object queries shared by the top-level stages
+#------------------------------------------------------------------------------
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc microns {dbu} {
+    return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Tiles by number, from the instance names
+proc find_tiles {} {
+    set tiles [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $::tile_pattern [$inst getName] -> number]} {
+            dict set tiles $number $inst
+        }
+    }
+    if {[dict size $tiles] != 2 * $::tiles_per_row} {
+        error "found [dict size $tiles] tiles, expected [expr {2 * $::tiles_per_row}]"
+    }
+    return $tiles
+}
+
+# Run buffer macros by bank and lane, from the master and the instance names
+proc find_rams {} {
+    set rams [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::ram_master} {
+            continue
+        }
+        set name [$inst getName]
+        if {![regexp $::ram_bank_regexp $name -> bank] || ![regexp $::ram_lane_regexp $name -> lane]} {
+            error "no bank or lane in macro name $name"
+        }
+        dict set rams $bank,$lane $inst
+    }
+    if {[dict size $rams] != 2 * $::lane_count} {
+        error "found [dict size $rams] run buffer macros, expected [expr {2 * $::lane_count}]"
+    }
+    return $rams
+}
+
+proc db_insts {sta_insts} {
+    set result {}
+    foreach inst $sta_insts {
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst ne "NULL" && ![[$db_inst getMaster] isBlock]} {
+            lappend result $db_inst
+        }
+    }
+    return $result
+}
+
+proc signal_pins {inst direction} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq $direction && [$mterm getName] ne "clk"} {
+            lappend pins [get_pins [$inst getName]/[$mterm getName]]
+        }
+    }
+    return $pins
+}
+
+# Cells of one lane, the cones into the macro inputs back to registers and
+# from the macro outputs forward to registers
+proc lane_cells {macros} {
+    set pins_in {}
+    set pins_out {}
+    foreach macro $macros {
+        lappend pins_in  {*}[signal_pins $macro INPUT]
+        lappend pins_out {*}[signal_pins $macro OUTPUT]
+    }
+    set cells [db_insts [get_fanin -to $pins_in -only_cells]]
+    lappend cells {*}[db_insts [get_fanout -from $pins_out -only_cells]]
+    return [lsort -unique $cells]
+}
+
+# Cells beside one tile's pins, its key register (drivers of its inputs),
+# clamps (loads of its outputs) and merge leaf (loads of the clamps)
+proc tile_interface_cells {tile} {
+    set pins_in {}
+    set pins_out {}
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        set mterm [$iterm getMTerm]
+        if {$net eq "NULL" || [$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set name [$mterm getName]
+        if {[string match scan_* $name] || $name in {clk rst_n}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            lappend pins_in [get_pins [$tile getName]/$name]
+        } else {
+            lappend pins_out [get_pins [$tile getName]/$name]
+        }
+    }
+    set cells [db_insts [get_fanin -to $pins_in -only_cells -levels $::guide_levels]]
+    lappend cells {*}[db_insts [get_fanout -from $pins_out -only_cells -levels $::guide_levels]]
+    return [lsort -unique $cells]
+}
+
+# Bus registers, the north stage behind fab_in_ and the south stage ahead of fab_out_
+proc bus_stage_cells {stage} {
+    if {$stage eq "north"} {
+        set pins [get_fanout -from [get_ports fab_in_*] -endpoints_only]
+    } else {
+        set pins [get_fanin -to [get_ports fab_out_*] -startpoints_only]
+    }
+    return [db_insts [get_cells -quiet -of_objects $pins]]
+}
+
+# One placement region of one or more boxes, holding the given cells
+proc guide_cells {name boxes cells} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst $cells {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    return $count
+}

@@ -1,0 +1,169 @@
+#------------------------------------------------------------------------------
+# settings.tcl  Top-level layout settings by stage
+#------------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+#------------------------------------------------------------------------------
+# Inputs
+#------------------------------------------------------------------------------
+
+set platform_dir        $::env(FLOW_HOME)/platforms/asap7
+set lib_dir             $platform_dir/lib/NLDM
+set build_dir           [setting_from_env TOP_BUILD_DIR     build/mersin_srt]
+set top_netlist         [setting_from_env TOP_NETLIST       build/synth/mersin_srt/synth.v]
+set top_sdc             [setting_from_env TOP_SDC           constraints/mersin_srt_func.sdc]
+set tile_lef            [setting_from_env TILE_LEF          build/srt_tile/views/srt_tile.lef]
+set tile_lib_slow       [setting_from_env TILE_LIB_SLOW     build/srt_tile/views/srt_tile_slow.lib]
+set tile_lib_fast       [setting_from_env TILE_LIB_FAST     build/srt_tile/views/srt_tile_fast.lib]
+set tile_lib_typical    [setting_from_env TILE_LIB_TYPICAL  build/srt_tile/views/srt_tile_typical.lib]
+
+set tech_lef            $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs           [list \
+                            $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                            $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                            $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set ram_lef             $platform_dir/lef/fakeram7_256x256.lef
+set ram_lib             $lib_dir/fakeram7_256x256.lib
+set ram_master          fakeram7_256x256
+set tile_master         srt_tile
+
+set vt_flavors          {RVT LVT SLVT}
+set lib_groups          {AO INVBUF OA SEQ SIMPLE}
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+
+# Tile rows, tiles 0 to 3 north (R0) and 4 to 7 south (MX), west to east
+set tile_pattern        {^u_tile_([0-7])$}
+set tiles_per_row       4
+set channel_width       12.0
+set edge_strip          12.0
+set east_end            4.0
+set core_margin_sites   20
+set core_margin_rows    2
+
+# Spine of two interface strips around the macro row
+set strip_height        23.0
+set lane_column         20.0
+set west_end            40.0
+set lane_count          3
+
+# Bank and lane of each run buffer macro, read from its instance name
+set ram_bank_regexp     {bank\D{0,3}([01])}
+set ram_lane_regexp     {lane\D{0,3}([0-2])}
+
+# Rows stop short of macros and tiles by this much
+set macro_row_halo      1.08
+set tile_row_halo       0.54
+set tap_distance        25.0
+set tap_cell            TAPCELL_ASAP7_75t_R
+
+# Pin layers and the share of the north and south edges that the bus takes
+set pin_layers_hor      {M4 M6}
+set pin_layers_ver      M5
+set bus_pin_span        0.8
+
+# Placement guides, sized to their cells
+set guide_depth         14.0
+set guide_levels        2
+set guide_density       0.35
+set guide_min_rows      4
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+
+set core_power          VDD
+set tile_power          VDD_SORT
+set ground_net          VSS
+set supply_volts        0.70
+
+# Rails and low straps of the standard cell rows
+set rail_width          0.018
+set m5_width            0.12
+set m5_pitch            2.16
+set m6_width            0.288
+set m6_pitch            4.32
+
+# Straps over the run buffer macros (pins on M4)
+set ram_m5_width        0.216
+set ram_m5_pitch        4.0
+
+# M7 straps in the spine, channels and edge strips, and over each tile
+set m7_width            0.544
+set m7_pitch            8.0
+set tile_m7_pitch       8.0
+
+# Mesh
+set m8_width            1.6
+set m8_pitch            6.0
+set m9_width            1.6
+set m9_pitch            6.0
+
+# Via cuts that keep V6 and V8 spacing
+set v6_cut_pitch        0.078
+set v8_cut_pitch        0.114
+
+# The platform gives M8 and M9 no resistance, so the extraction rules' values are set
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# Bump array, rows centred on the spine
+set bump_pitch          50.0
+set bump_pad            16.0
+set bump_min_spine_rows 3
+
+#------------------------------------------------------------------------------
+# Drop estimate before placement
+#------------------------------------------------------------------------------
+
+set ram_power_w         0.010
+set ir_corner           typical
+set ir_budget_pct       2.0
+
+# Random data at full rate toggles every input half the cycles. Wires of the
+# trial spread and the clock tree still to come are covered by the margin.
+set ir_input_activity   0.5
+set ir_logic_margin     1.3
+
+# Tile power is an estimate, 1.5 times the 10.1 mW that the tile netlist reads
+# at the typical corner with the same activity and no wires
+set tile_power_w        [setting_from_env TILE_POWER_W      0.015]
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+set place_density       0.60
+set routing_layers      M2-M7
+set clock_layers        M4-M7
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set tie_high            {TIEHIx1_ASAP7_75t_R H}
+set tie_low             {TIELOx1_ASAP7_75t_R L}
+set place_setup_margin  0.0
+set max_displacement    20
+
+#------------------------------------------------------------------------------
+# One-lane trial
+#------------------------------------------------------------------------------
+
+set lane_build_dir      [setting_from_env LANE_BUILD_DIR    build/lane]
+set lane_trial_lane     0
+set lane_margin_rows    8
+set lane_density        0.70
+set lane_port_budget    0.4
+set lane_cts_buffers    {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Hold margin and the allowance on the macro clock pins, in ps
+set lane_hold_margin    10
+set lane_hold_allowance 100
+
+# Ports meet registers of the spine, which give a clock-to-output and a short
+# wire at the fast corner. The trial's hold cells are then those of its own paths.
+set lane_input_min      60

@@ -1,0 +1,33 @@
+#------------------------------------------------------------------------------
+# ci.mk  Checks run on every landing
+#------------------------------------------------------------------------------
+
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-lock ci-function-tile ci-function-top ci-tile-flow ci-equiv ci-early ci-floorplan
+
+ci: ci-lock ci-function-tile ci-function-top ci-tile-flow ci-equiv ci-early ci-floorplan
+	@echo "ci: every step passed"
+
+ci-lock:
+	signoff lock
+
+# Testbench, design description and mutants of each level
+ci-function-tile:
+	signoff run signoff/srt_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+
+ci-function-top:
+	signoff run signoff/mersin_srt.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+
+# The tile's flow through placement
+ci-tile-flow: tile-place
+
+# The last netlist of that flow against the RTL
+ci-equiv: tile-place
+	$(MAKE) equiv-tile TILE_NETLIST=$(BUILD)/srt_tile/placed.v
+
+ci-early: tile-place synth-top
+	signoff run signoff/srt_tile.toml -j $(THREADS) --early $(BUILD)/srt_tile/placed.def --out $(CI_OUT)/tile_early
+	signoff run signoff/mersin_srt.toml -j $(THREADS) --early $(BUILD)/synth/mersin_srt/synth.v --out $(CI_OUT)/top_early
+
+ci-floorplan: check-floorplan-tile

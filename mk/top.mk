@@ -1,0 +1,107 @@
+#------------------------------------------------------------------------------
+# top.mk  Top-level floorplan, grid, drop estimate, lane trial, placement
+#------------------------------------------------------------------------------
+
+TOP_BUILD       := $(BUILD)/mersin_srt
+LANE_BUILD      := $(BUILD)/lane
+TOP_FLOW        := flow/top
+TOP_NETLIST     ?= $(BUILD)/synth/mersin_srt/synth.v
+TOP_LAYOUT_SDC  ?= constraints/mersin_srt_func.sdc
+TILE_VIEWS      ?= $(BUILD)/srt_tile/views
+TILE_LEF        ?= $(TILE_VIEWS)/srt_tile.lef
+TILE_LIB_SLOW   ?= $(TILE_VIEWS)/srt_tile_slow.lib
+TILE_LIB_FAST   ?= $(TILE_VIEWS)/srt_tile_fast.lib
+
+TOP_ENV := TOP_BUILD_DIR=$(TOP_BUILD) LANE_BUILD_DIR=$(LANE_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
+           TOP_SDC=$(TOP_LAYOUT_SDC) TILE_LEF=$(TILE_LEF) \
+           TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST)
+
+# The netlist and the tile's views come from other parts of the build. They
+# are checksummed with each stage but never remade from here.
+TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/queries.tcl
+TOP_TIMING   := $(TOP_FLOW)/libraries.tcl constraints/mersin_srt.sdc $(TOP_LAYOUT_SDC)
+TOP_DESIGN   := $(TOP_FLOW)/read_design.tcl $(TOP_TIMING)
+TOP_EXTERNAL := $(TOP_NETLIST) $(TILE_LEF) $(wildcard $(TILE_LIB_SLOW) $(TILE_LIB_FAST))
+
+#------------------------------------------------------------------------------
+# Stages
+#------------------------------------------------------------------------------
+#                          script                           inputs beyond the common ones
+top_floorplan_script    := $(TOP_FLOW)/floorplan.tcl
+top_floorplan_inputs    := $(top_floorplan_script)          $(TOP_DESIGN)
+top_grid_script         := $(TOP_FLOW)/grid.tcl
+top_grid_inputs         := $(top_grid_script)               $(TOP_FLOW)/grid_cells.tcl \
+                           $(TOP_BUILD)/1_floorplan.odb
+top_bumps_script        := $(TOP_FLOW)/bumps.tcl
+top_bumps_inputs        := $(top_bumps_script)              $(TOP_BUILD)/2_grid.odb
+top_ir_estimate_script  := $(TOP_FLOW)/ir_estimate.tcl
+top_ir_estimate_inputs  := $(top_ir_estimate_script)        $(TOP_BUILD)/2_grid.odb \
+                           $(TOP_BUILD)/bump_points.csv $(TOP_TIMING)
+top_place_script        := $(TOP_FLOW)/place.tcl
+top_place_inputs        := $(top_place_script)              $(TOP_BUILD)/2_grid.odb $(TOP_TIMING)
+top_lane_script         := flow/lane/trial.tcl
+top_lane_inputs         := $(top_lane_script)               $(TOP_FLOW)/grid_cells.tcl $(TOP_DESIGN)
+
+# What each stage leaves behind
+top_floorplan_output    := $(TOP_BUILD)/1_floorplan.odb
+top_grid_output         := $(TOP_BUILD)/2_grid.odb
+top_bumps_output        := $(TOP_BUILD)/bump_points.csv
+top_ir_estimate_output  := $(TOP_BUILD)/ir_estimate.rpt
+top_place_output        := $(TOP_BUILD)/3_place.odb
+top_lane_output         := $(LANE_BUILD)/lane_trial.rpt
+
+TOP_STAGES := floorplan grid bumps ir_estimate place lane
+
+.PHONY: top-floorplan top-ir-estimate top-place lane-trial top-bumps top-picture top-clean
+
+top-floorplan:   $(top_floorplan_output) $(top_grid_output) $(top_bumps_output)
+top-ir-estimate: $(top_ir_estimate_output)
+top-place:       $(top_place_output)
+lane-trial:      $(top_lane_output)
+
+# A stage's stamp holds the checksums of its inputs and is rewritten only when
+# one of them changes, so a stage reruns on new content and not on a date.
+define top_stamp
+@mkdir -p $(@D)
+@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) $(TOP_EXTERNAL) > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+define top_stage
+$(TOP_BUILD)/stamps/$(1).sha256: $$(top_$(1)_inputs) $$(TOP_COMMON) FORCE
+	$$(top_stamp)
+
+$$(top_$(1)_output): $(TOP_BUILD)/stamps/$(1).sha256
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top $(1): $$(top_$(1)_script)"
+	@start=$$$$(date +%s); \
+	$$(TOP_ENV) $$(PNR) $$(top_$(1)_script) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/$(1).log; rm -f $$(top_$(1)_output); exit 1; }; \
+	echo "top $(1): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+.PRECIOUS: $(TOP_BUILD)/%.odb $(TOP_BUILD)/stamps/%.sha256
+
+#------------------------------------------------------------------------------
+# Bump list and feed points kept with the sources
+#------------------------------------------------------------------------------
+
+# Run after a floorplan change. The sign-off configuration takes its feed
+# points from power_sources.toml.
+top-bumps: $(top_bumps_output)
+	cp $(TOP_BUILD)/bumps.csv $(TOP_BUILD)/bump_points.csv $(TOP_BUILD)/power_sources.toml $(TOP_FLOW)/
+
+#------------------------------------------------------------------------------
+# Picture of the floorplan
+#------------------------------------------------------------------------------
+
+top-picture: $(top_grid_output)
+	PICTURE_DEF=$(TOP_BUILD)/2_grid.def PICTURE_FILE=doc/floorplan.png TILE_LEF=$(TILE_LEF) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
+
+top-clean:
+	rm -rf $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/stamps $(LANE_BUILD)
+
+FORCE:
