@@ -1,0 +1,74 @@
+#------------------------------------------------------------------------------
+# mersin_srt.toml  Sign-off configuration of the Mersin-SRT top
+#------------------------------------------------------------------------------
+
+include = "signoff/mersin_srt.limits.toml"
+design  = "design.json"
+
+# Supply sources (the bump rows) are left out until the top's grid exists.
+
+[files]
+synth = "build/synth/mersin_srt/synth.v"
+def   = "build/mersin_srt/final.def"
+gds   = "build/mersin_srt/final.gds"
+
+#------------------------------------------------------------------------------
+# Modes
+#------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/mersin_srt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mersin_srt_shift.sdc"]
+
+[[mode]]
+name = "tiles_off"
+sdc  = ["constraints/mersin_srt_tiles_off.sdc"]
+
+#------------------------------------------------------------------------------
+# Macros
+#------------------------------------------------------------------------------
+# The kit's model of the run buffer macro ORs writes, so the project's own
+# model stands in for it.
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["model/fakeram7_256x256.v"]
+
+[[macro]]
+name = "srt_tile"
+lef  = "build/srt_tile/views/srt_tile.lef"
+gds  = "build/srt_tile/views/srt_tile.gds"
+lib  = { slow = "build/srt_tile/views/srt_tile_slow.lib", typical = "build/srt_tile/views/srt_tile_typical.lib", fast = "build/srt_tile/views/srt_tile_fast.lib" }
+
+#------------------------------------------------------------------------------
+# Crossings
+#------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pmu_sleep_req"]
+reason = "the chip's power management unit drives the request with no clock of ours, and srt_pwr_ctrl takes it through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "fab_rst_n"]
+modes  = ["func", "tiles_off"]
+reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+
+# Shift has an entry of its own, so that a reset bypass or a scan mux on a
+# reset synchronizer would show there alone.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "fab_rst_n"]
+modes  = ["shift"]
+reason = "the reset synchronizers stay out of the scan chains, so shift keeps the functional reset scheme"
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after the floorplan, and the top's scan outputs are tied low in the RTL"
