@@ -11,6 +11,7 @@ include mk/synth.mk
 include mk/tile.mk
 include mk/top.mk
 include mk/check.mk
+include mk/layout_checks.mk
 include mk/ci.mk
 
 .PHONY: all test signoff clean
