@@ -100,7 +100,7 @@ is rst_n, which drops m_axis_tvalid at the first clk edge of the reset.
 ~~~~~~~~
 
 Each run leaves as one packet that ends with m_axis_tlast. With a tile count
-of n, the complete records of a job are cut into runs of 24n consecutive
+of n, the complete records of a job are cut into runs of 26n consecutive
 records (n x CELLS_PER_ROW), and the last run of the job holds the rest. A run
 never spans two jobs. A job without a complete record gives no packet. Runs
 leave in the order in which their records arrived. The tile count of a run is

@@ -8,7 +8,7 @@ Mersin-SRT specification
 Mersin-SRT is the record-sort unit of a storage offload accelerator. It sorts
 100-byte records by their leading 10-byte key. Records arrive packed on a
 512-bit AXI4-Stream input and leave on a 512-bit AXI4-Stream output as sorted
-runs of at most 192 records. The unit is built in ASAP7 for a core clock of
+runs of at most 208 records. The unit is built in ASAP7 for a core clock of
 800 MHz at the SS corner (0.63 V, 100 C).
 
 Data passes through the unit in five steps:
@@ -17,7 +17,7 @@ Data passes through the unit in five steps:
 2. Each 90-byte payload is written into a free slot of the run buffer, and the
    key goes on with its 9-bit slot number.
 3. The key dealer hands the keys to the eight sort tiles in turn. Each tile
-   inserts its keys into one of its two rows of 24 cells while the other row
+   inserts its keys into one of its two rows of 26 cells while the other row
    unloads the previous run.
 4. The merge tree merges the unloading rows of one run into a single sorted
    stream of keys and slots.
@@ -31,7 +31,7 @@ neighbouring 256-bit bus, which crosses the die from north to south on a
 separate 1 GHz fabric clock and carries no data of the unit.
 
 At the full input rate of one 64-byte beat a cycle the unit takes 0.64 records
-a cycle. A run of 192 records then enters in 300 cycles and leaves in 300
+a cycle. A run of 208 records then enters in 325 cycles and leaves in 325
 output beats.
 
 2. Levels and names
@@ -51,14 +51,26 @@ Tiles 0 to 3 form the north row and tiles 4 to 7 the south row, each row
 numbered from west to east. The tile is hardened once and placed eight times,
 and the south row uses the same layout mirrored about the x axis.
 
-The parameter CELLS_PER_ROW sets the size of the tile. It defaults to 24 and
-is accepted from 20 to 26. It is a module default of srt_tile and srt_sort_row
-and is not overridden at any instance.
+The parameter CELLS_PER_ROW sets the size of the tile. It is accepted from 20
+to 26 and is 26, the value chosen at the first synthesis. It is a module
+default of srt_tile and srt_sort_row and is not overridden at any instance.
 
-The first estimates are 26,000 instances a tile and 18,000 in the top, which
-is 226,000 in all. The registers of the top alone suggest nearer 30,000 there
-(section 13). The counts of the first synthesis replace these estimates, and
-CELLS_PER_ROW is then set within its range to bring the tile nearest 26,000.
+The first estimates were 26,000 instances a tile and 18,000 in the top, which
+is 226,000 in all. The first synthesis gave 17,138 tile instances at 24 cells
+a row and 18,478 at 26. No accepted value reaches the estimate, and 26 comes
+nearest, so CELLS_PER_ROW was set to 26. The top synthesized to 68,962
+instances, nearly four times its estimate. Its 16,389 flops each bring an
+output inverter, because the kit's scan flops have only an inverted output,
+and the merge tree and the packer hold more register bits than the estimate
+counted. The counts of the first synthesis are listed below.
+
+==========  =========  ==================  ======  ==========
+level       estimate   first synthesis     flops   inverters
+==========  =========  ==================  ======  ==========
+srt_tile    26,000     18,478              5,163   5,361
+mersin_srt  18,000     68,962              16,389  17,247
+unit        226,000    216,786 (8 tiles)
+==========  =========  ==================  ======  ==========
 
 3. Ports
 --------
@@ -232,15 +244,24 @@ net or to the clock enables.
 ~~~~~~~~~
 
 Timing is signed off in three modes at the top and two at the tile. Each mode
-is held by case analysis as listed below.
+is set by case analysis as listed below.
 
 =========  ==========  ====================================================
 mode       levels      case analysis
 =========  ==========  ====================================================
-func       top, tile   scan_en = 0, isolation enable = 0
-shift      top, tile   scan_en = 1, both clocks at 10 ns
+func       top, tile   scan_en = 0, isolation enable free
+shift      top, tile   scan_en = 1, isolation enable free, clocks at 10 ns
 tiles_off  top         scan_en = 0, isolation enable = 1 (clamps set)
 =========  ==========  ====================================================
+
+The isolation enable is left free in func, not held at 0. The power
+controller changes it while the clocks run: it releases the clamps at the end
+of the wake sequence and sets them at the end of draining. Its own paths from
+the enable register through the clamps into the dealer and the merge leaves
+must therefore meet the core period. A case value of 0 would leave those paths
+untimed, whereas a free enable times them together with the tile outputs
+through the clamps. In tiles_off the case value stands on the output pin of
+the enable register, since its net to the clamps keeps no name in the netlist.
 
 5. Record format and byte order
 -------------------------------
@@ -275,7 +296,7 @@ with m_axis_tlast = 1 on its last beat. m_axis_tkeep is all ones except on the
 last beat, where bits 0 to c - 1 are ones for the c bytes that it carries. A
 run of R records takes ceil(100R / 64) beats and its last beat carries 100R -
 64(ceil(100R / 64) - 1) bytes. One record takes two beats, the second with 36
-bytes, and 192 records take 300 beats with a full last beat.
+bytes, and 208 records take 325 beats with a full last beat.
 
 6. Pipeline
 -----------
@@ -338,24 +359,27 @@ registers.
 
 The slots in use are bounded by what the unit can hold between the write of a
 payload and its read. The largest case arises under output back-pressure, and
-its parts are listed below as first estimates.
+its parts at 26 cells a row are listed below. The counts given as about are
+estimates.
 
 =============================================================  ==============
 holder                                                         slots at most
 =============================================================  ==============
-unloading rows, one run                                        192
-filling rows, the next run                                     192
+unloading rows, one run                                        208
+filling rows, the next run                                     208
 merge FIFO, records of the run before                          16
 merge tree leaves and skid buffers, records of the run before  about 30
 tile input FIFOs                                               16
 dealer key registers                                           8
 write stage and packer                                         about 6
-total                                                          about 460
+total                                                          about 492
 =============================================================  ==============
 
-At least about 50 slots therefore stay free. Because writes go to the emptier
-bank whenever there is no read, a run does not fill a 256-slot bank, and no
-write is expected to wait.
+At least about 20 slots therefore stay free. The testbench's backpressure run
+measured a peak of 436 slots in use, which leaves 76 free. Writes go to the
+emptier bank whenever there is no read, so the slots in use stay close to
+evenly split, about 246 a bank at the bound. A run therefore does not fill a
+256-slot bank, and no write is expected to wait.
 
 8. Sort tile
 ------------
@@ -368,7 +392,7 @@ The first record of each run goes to tile 0, after a short run and after a
 change of tile count as well. The dealer holds one key register per tile,
 which drives that tile's key port.
 
-A run closes when it reaches n x CELLS_PER_ROW records (192 with eight tiles),
+A run closes when it reaches n x CELLS_PER_ROW records (208 with eight tiles),
 at the end of a job, or before a configuration beat takes effect. On a close
 the dealer sends a close transfer (key_close = 1, no key) to each of tiles 0
 to n - 1, including tiles that received no key of the run, and passes the
@@ -417,8 +441,9 @@ of a run is inserted.
 At the full input rate a tile receives one record in eight, and eight records
 fill 12.5 beats. Successive keys of a tile therefore arrive 12 or 13 cycles
 apart. Eight tiles take 8 / 11 = 0.727 keys a cycle against the 0.64 offered,
-a margin of 13.6%. In the 300 cycles in which a run of 192 records arrives,
-each tile receives 24 keys and a close, which take 24 x 11 + 1 = 265 cycles.
+a margin of 13.6%. In the 325 cycles in which a run of 208 records arrives,
+each tile receives 26 keys and a close, which take 26 x 11 + 1 = 287 cycles
+and leave 38 cycles spare.
 
 8.4 Unloading
 ~~~~~~~~~~~~~
@@ -458,7 +483,7 @@ tiles, and the reference model reproduces it exactly.
 9.2 Merge FIFO depth
 ~~~~~~~~~~~~~~~~~~~~
 
-A full run arrives in 300 cycles and leaves in 300 beats. The output therefore
+A full run arrives in 325 cycles and leaves in 325 beats. The output therefore
 has no spare cycle. The tree runs ahead of the packer by the depth of the
 merge FIFO, which lets each tile empty its unloading row before its filling
 row closes. When a run closes, its first record reaches the FIFO about 20
@@ -466,7 +491,8 @@ cycles later, a first estimate made of the last insertion, the close and swap,
 the leaf and three tree levels, and the payload read. During that time the
 packer must keep sending the previous run at 0.64 records a cycle, which takes
 20 x 0.64 = 12.8 records. The FIFO therefore needs at least 13 entries. It has
-16, three entries or about 4.7 cycles of margin.
+16, three entries or about 4.7 cycles of margin. The latency does not grow
+with CELLS_PER_ROW, so the depth holds at 26 cells a row.
 
 9.3 Packer
 ~~~~~~~~~~
@@ -479,7 +505,7 @@ back-pressure on m_axis stalls the read side without loss.
 
 The tree root, the merge FIFO and the packer insert no idle cycle between
 runs. Each run begins on a new beat, which costs no cycle for a full run
-because 192 records fill 300 beats.
+because 208 records fill 325 beats.
 
 10. Configuration
 -----------------
@@ -542,6 +568,12 @@ isolation is set. A clamped ready, valid or scan output is 0, which is the
 idle value of each. scan_en opens the clamps of the tiles' scan_out so that
 shift works in any power state. With the tiles off these outputs are unknown
 in shift, and they reach only the top's scan_out ports.
+
+Each tile output drives its clamp and nothing else. A buffer of the top on a
+tile output net would sit on VDD with its input floating while the tile is
+off, so repair must leave these nets alone. The enable of each clamp comes
+from the enable register of srt_pwr_ctrl through buffers and inverters only,
+and the enable of a scan_out clamp also from scan_en.
 
 The UPF describes the two power domains, their supply ports and nets, the
 supply states, and the clamps as an isolation strategy on the tile outputs
@@ -620,26 +652,32 @@ Clock gates take scan_en on their test enable. Keeping the synchronizer flops
 out of the chains also ensures that no chain ends on the first stage of a
 synchronizer.
 
-The chains and their first-estimate lengths are listed below.
+The chains are listed below with their first estimates and the flops of the
+first synthesis. The tile's chain lengths come from its layout, and the top's
+are derived from its flop count until its chains are stitched.
 
-=====  =======  ======  ======================  =============
-level  clock    chains  flops (first estimate)  flops a chain
-=====  =======  ======  ======================  =============
-tile   clk      16      about 4,800             about 300
-top    clk      48      about 12,500            about 260
-top    fab_clk  2       514                     257
-=====  =======  ======  ======================  =============
+=====  =======  ======  ==============  ===============  =============
+level  clock    chains  first estimate  first synthesis  flops a chain
+=====  =======  ======  ==============  ===============  =============
+tile   clk      16      about 4,800     5,163            322 or 323
+top    clk      48      about 12,500    about 15,870     about 331
+top    fab_clk  2       514             514              257
+=====  =======  ======  ==============  ===============  =============
 
-A tile of 24 cells a row holds 4,320 flops in its two rows (48 cells of 90
-bits), about 100 for the cells' compare results, 180 in the input FIFO and
-about 200 in the compare register, head register and sequencer. At 26 cells a
-row the total is about 5,160, or 323 a chain. Sixteen chains therefore hold
-the whole accepted range of CELLS_PER_ROW. The top's largest registers are the
-realigner and packer (about 2,200 and 2,500), the merge tree (about 2,500),
-the merge FIFO (1,440), the write stage and lane registers (about 2,400), the
-dealer (about 750) and the free map (512). Its 48 chains hold up to 16,800
-flops, a third more than the estimate. The bus pipeline has two stages of 257
-flops on fab_clk.
+A tile of 26 cells a row holds 4,680 flops in its two rows (52 cells of 90
+bits), 104 for the cells' compare results, 180 in the input FIFO and about
+200 in the compare register, head register and sequencer, about 5,160 in all.
+The first synthesis gave 5,163. Sixteen chains hold the whole accepted range
+of CELLS_PER_ROW, since 26 is its largest value.
+
+The first estimates of the top's largest registers were the realigner and
+packer (about 2,200 and 2,500), the merge tree (about 2,500), the merge FIFO
+(1,440), the write stage and lane registers (about 2,400), the dealer (about
+750) and the free map (512). The first synthesis found 16,389 flops in the
+top, with the merge tree and its FIFO at about 4,300 and the packer's
+six-record queue at about 5,700. Less the 514 bus flops and the six
+synchronizer flops, about 15,870 fall to the 48 clk chains, which hold up to
+16,800. The bus pipeline has two stages of 257 flops on fab_clk.
 
 Each tile has 16 chains on its scan ports, and the top connects them straight
 to its scan ports, so that no tile chain passes through a top flop or the far
@@ -690,17 +728,23 @@ the word and a read takes one cycle, and which can plant a stuck bit.
 15. Floorplan
 -------------
 
-The figures of this section are first estimates, derived from the cell
-estimates and the macro size. The first synthesis replaces them.
+The first figures of this section were derived from the cell estimates and
+the macro size, and they are kept below as first estimates. The layout
+replaces them. The tile's figures come from the tile floorplan at 26 cells a
+row, and the top's from the top floorplan on that tile's abstract. The first
+top floorplan, on an early abstract of the tile, is described in the run
+record Top floorplan and static drop estimate.
 
 15.1 Sizes
 ~~~~~~~~~~
 
-**Tile.** A tile has about 26,000 instances, of which about 4,800 are flops.
-At 0.36 um2 for a scan flop (SDFHx1) and an average of 0.10 um2 for the other
-cells, its cells take about 3,850 um2. At 58% utilization the tile needs about
-6,640 um2, which at an aspect of 2.5 is 51.5 x 129 um. The tile is therefore
-about 52 x 130 um (6,760 um2).
+**Tile.** The first estimate was about 26,000 instances a tile, of which about
+4,800 were flops. At 0.36 um2 for a scan flop (SDFHx1) and an average of
+0.10 um2 for the other cells, its cells would take about 3,850 um2. At 58%
+utilization and an aspect of 2.5 that gave about 52 x 130 um (6,760 um2). The
+tile floorplan at 26 cells a row counts 19,614 cells with 5,163 flops, which
+take 3,302 um2 once the flops are swapped for their scan twins. Sized for 58%
+once placed, at an aspect of 2.5, the tile is 49.25 x 123.12 um.
 
 **Lanes.** The macro fakeram7_256x256 is 33.25 um wide and 84.0 um tall, with
 all 523 signal pins on its left edge on M4. A lane is two macros facing a
@@ -710,56 +754,68 @@ read register and the wrappers' test muxes (about 300 um2), and hold buffers
 for the macros' 50 ps hold at all corners, about five an input on 532 inputs
 (40 to 190 um2). With a halo of 2 um beside each macro, the column has about
 16 x 84 = 1,340 um2 of rows. It is then below 40% utilized and leaves room for
-its 1,046 macro pins to be routed.
+its 1,046 macro pins to be routed. The top floorplan keeps the column at 20 um
+and the three lanes at 259.5 um.
 
 **Spine.** The spine is the macro row (84 um) between two interface strips of
-about 23 um, which is 130 um tall. Its width is the three lanes and a west end
-of 40 um for the stream logic, 300 um in all. A tile row is 4 x 52 + 3 x 12 =
-244 um wide, which leaves 56 um free at the west end of each tile band.
+about 23 um, which is 130 um tall. Its width is the three lanes, a west end of
+40 um for the stream logic and an east end of 4 um. The top floorplan makes it
+303.53 x 130.41 um. A tile row is 4 x 49.25 + 3 x 12 = 232.99 um wide, which
+leaves 66.5 um free at the west end of each tile band. The first estimate,
+with tiles of 52 um, was 244 um and 56 um.
 
-**Die.** The die is 300 um wide, six bump columns at 50 um. Its height is two
-edge strips of 12 um, two tile rows and the spine, 414 um, rounded up to 430
-um so that it holds nine bump rows (15 + 8 x 50 + 15 um). The extra 16 um form
-a gap of 8 um between each tile row and the spine.
+**Die.** The die is 303.53 um wide, six bump columns at 50 um. Its height is
+two edge strips of 11.88 um, two tile rows of 123.12 um and the spine, which
+is 400.41 um in the top floorplan. The first estimate was 300 x 430 um, with
+tile rows of 130 um, edge strips of 12 um and a gap of 8 um between each tile
+row and the spine, so that the die held nine bump rows. A tile band of 123 um
+holds two rows of the 50 um array and not three, so the first top floorplan
+dropped the gap. On the early abstract (47.52 x 118.26 um) it gave a die of
+303.53 x 391.23 um.
 
-**Top logic.** At 30,000 instances the top's cells take about 6,300 um2. The
-die has about 58,000 um2 of rows outside the tiles and macros. The top is
-therefore sized by its macro row, its tile rows and its pins rather than by
-its cells.
+**Top logic.** The first estimate was 30,000 instances, whose cells would take
+about 6,300 um2 of the about 58,000 um2 of rows outside the tiles and macros.
+The first synthesis gave 68,962 instances. Their cells take 9,630 um2 of the
+51,660 um2 of rows in the first top floorplan (18.6%). The top is therefore
+sized by its macro row, its tile rows and its pins rather than by its cells.
 
 15.2 Regions
 ~~~~~~~~~~~~
 
-The regions of the die are listed below, from the first estimates.
+The regions of the die are listed below, with the first estimates and the
+sizes of the tile and top floorplans.
 
-=======================  ==================  ===========================================================
-region                   size                content
-=======================  ==================  ===========================================================
-tile                     about 52 x 130 um   58% utilization, aspect about 2.5, pins on the edge facing the spine
-channel between tiles    12 um at most       bus repeaters, VDD straps, separation of the grids
-lane column              about 20 um         lane write register, read mux and register, hold buffers
-north and south strips   12 um at most       bus port buffers
-gap, tile row to spine   about 8 um          separation of the grids
-spine                    about 300 x 130 um  interface strips, macro row, west stream logic
-west end of a tile band  about 56 x 130 um   stream logic, slot allocator, packer
-die                      about 300 x 430 um  two tile rows, spine, edge strips
-=======================  ==================  ===========================================================
+=======================  ==================  ===================  ===========================================================
+region                   first estimate      floorplan            content
+=======================  ==================  ===================  ===========================================================
+tile                     about 52 x 130 um   49.25 x 123.12 um    58% utilization, aspect 2.5, pins on the edge facing the spine
+channel between tiles    12 um at most       12 um                bus repeaters, VDD straps, separation of the grids
+lane column              about 20 um         20 um                lane write register, read mux and register, hold buffers
+north and south strips   12 um at most       11.88 um             bus port buffers
+gap, tile row to spine   about 8 um          none                 (dropped in the first top floorplan)
+spine                    about 300 x 130 um  303.53 x 130.41 um   interface strips, macro row, west stream logic
+west end of a tile band  about 56 x 130 um   66.5 x 123.12 um     stream logic, slot allocator, packer, bus repeaters
+die                      about 300 x 430 um  303.53 x 400.41 um   two tile rows, spine, edge strips
+=======================  ==================  ===================  ===========================================================
 
 15.3 Placement
 ~~~~~~~~~~~~~~
 
 Tiles are placed by instance name, R0 in the north row and MX in the south
 row, so that their pins face the spine. The tiles of a row stand at the east
-end of their band, 64 um apart. The six macros form one row across the spine
-in three lanes. In each lane the macro of bank 0 is mirrored (MY, pins east)
-and the macro of bank 1 is not (R0, pins west), so that both face the lane
-column. Adjacent lanes stand back to back.
+end of their band, 61.25 um apart (a tile and a channel). The six macros form
+one row across the spine in three lanes. In each lane the macro of bank 0 is
+mirrored (MY, pins east) and the macro of bank 1 is not (R0, pins west), so
+that both face the lane column. Adjacent lanes stand back to back.
 
-Each tile's key register, clamps and merge leaf sit in the interface strip
-beside its pins. The merge tree's root and the merge FIFO lie between the
-interface strips and the west end. The realigner, slot allocator and packer
-fill the west end of the spine beside the stream ports and spread into the
-free west ends of the tile bands.
+Each tile's key register, clamps and merge leaf sit in a placement guide of
+four rows in the interface strip beside its pins. The 514 bus registers sit in
+a band of four rows across the die on the macro side of each interface strip.
+The merge tree's root and the merge FIFO lie between the interface strips and
+the west end. The realigner, slot allocator and packer fill the west end of
+the spine beside the stream ports and spread into the free west ends of the
+tile bands. The channels and edge strips carry soft blockages, so that only
+repair buffers (bus and port buffers) are placed there.
 
 A trial placement of one lane alone, with its clock tree, hold repair at the
 fast corner and global routing, confirms the width of the lane column before
@@ -782,27 +838,52 @@ tile ports                  tile edge facing spine    M5
 
 The west edge carries about 1,160 stream pins on 130 um, or 8.9 a um. M4 and
 M6 at twice their track pitch (96 and 128 nm) give about 18 pins a um, twice
-what is needed. A tile has 220 pins on its 52 um edge, which M5 at twice its
-track pitch holds with room to spare.
+what is needed. A tile has 220 signal pins on its 49.25 um edge, which M5 at
+twice its track pitch holds with room to spare.
 
 15.5 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Supply comes from a 50 um bump array aligned to the floorplan, six columns by
-nine rows. Rows over the tiles carry VDD_SORT and VSS, and rows over the spine
-carry VDD and VSS. Each row alternates supply and VSS bumps, offset by one
-column from the next row. The spine holds three bump rows, because VDD feeds
-the six macros (60 mW) and all top logic, and a single row was estimated to
-exceed the top's drop share from the macros alone. Each tile row lies under
-three rows.
+seven rows in the first top floorplan, which the floorplan on the 26-cell tile
+keeps. The rows are centred on the spine. Three lie over the spine and two
+over each tile band, where the first estimate had three over each band and
+nine rows in all. Rows over the tile bands carry VDD_SORT and VSS, except the
+west column, which lies over the free west end of the band and carries VDD.
+Rows over the spine carry VDD and VSS. Each row alternates supply and VSS
+bumps, offset by one column from the next row. The spine holds three bump
+rows, because VDD feeds the six macros (60 mW) and all top logic, and a single
+row was estimated to exceed the top's drop share from the macros alone.
 
-M8 and M9 carry the mesh and run dense over the macro row. M9 straps are cut
-where a bump row changes supply. The grid of each tile ends in M6 pins, which
-the top reaches through M7 vias. The channels, gaps and edge strips get VDD on
-M7 straps from the grid of the spine. Static drop is computed with points on
-M9 under each bump as the sources. A static drop estimate on the top
-floorplan, with the bumps, the macros at 10 mW and the estimated logic power,
-is run before placement.
+The bumps of each net are listed below.
+
+========  =====  ==================================================
+net       bumps  where
+========  =====  ==================================================
+VDD       11     9 in the three spine rows, 2 over the west band ends
+VDD_SORT  10     5 over each tile band, in its two rows
+VSS       21     every row
+========  =====  ==================================================
+
+M8 and M9 carry the mesh, straps of 1.6 um at a pair pitch of 6 um over the
+whole die. Ground straps run unbroken, and M9 power straps are cut where a
+bump row changes supply. The grid of each tile ends in M6 pins, which the top
+reaches through M7 straps of 0.544 um at 8 um and V6 vias. The channels and
+edge strips get VDD on those M7 straps from the grid of the spine. Static
+drop is computed with points on M9 under each bump as the sources.
+
+A static drop estimate on the first top floorplan, with the bumps, the macros
+at 10 mW and the estimated logic power, was run before placement. Its results
+against the top's share of 2.0% are listed below (run record Top floorplan and
+static drop estimate). They are estimates, with estimated currents and no
+clock tree, and they leave out the tile's own drop.
+
+================================  ======  ======  ========
+case                              VDD     VSS     VDD_SORT
+================================  ======  ======  ========
+three VDD rows over the spine     0.74%   0.68%   1.10%
+one VDD row over the spine        1.63%   0.68%   1.10%
+================================  ======  ======  ========
 
 15.6 Bus
 ~~~~~~~~
@@ -810,11 +891,13 @@ is run before placement.
 The neighbour's bus crosses both tile rows on M7, which the tiles leave free.
 It is registered twice in the spine, once in each interface strip. It thus
 takes 2 fabric cycles from north to south against the neighbour's budget of 4.
-Its registers and buffers stand only in the spine, the channels and the edge
-strips, all on VDD. Each of the three segments is at most about 160 um of M7
-(north edge to the north strip, across the macro row, south strip to the south
-edge), against 520 ps of the fabric period that the 450 ps port delay and 30
-ps of uncertainty leave.
+Its registers and buffers stand only in the spine, the channels, the edge
+strips and the free west ends of the tile bands, all on VDD. The bus pins span
+the middle 80% of the north and south edges, so the bits west of tiles 0 and
+4 cross the west ends of the bands. Each of the three segments is at most
+about 160 um of M7 (north edge to the north strip, across the macro row, south
+strip to the south edge), against 520 ps of the fabric period that the 450 ps
+port delay and 30 ps of uncertainty leave.
 
 16. Clocking
 ------------
@@ -879,15 +962,16 @@ top outputs on clk              625 ps          587 ps
 fab_in                          450 ps          520 ps
 fab_out                         450 ps          520 ps
 all top ports, shift mode       4.0 ns          5.96 ns
-tile inputs                     500 ps (40%)    712 ps
-tile outputs                    500 ps (40%)    712 ps
+tile inputs                     750 ps (60%)    462 ps
+tile outputs                    750 ps (60%)    462 ps
 ==============================  ==============  ===================
 
-Paths between the top and a tile run from register to register. The tile's
-constraints give the outside 40% of the period on each input and output, so
-the top's part of such a path (register, wire and clamp) must fit in 500 ps,
-including the skew between the top's and the tile's clocks. Flat timing of the
-whole die checks the sum.
+Paths between the top and a tile run from register to register, so each side
+of the tile's pins is given 40% of the period (500 ps) and the remaining 20%
+covers the wires and the skew between the top's and the tile's clocks. The
+tile's constraints hold its own side to 40% by giving the outside 60% of the
+period on each input and output. The top is timed against the tile's Liberty
+views, and flat timing of the whole die checks the sum.
 
 17.3 Static drop
 ~~~~~~~~~~~~~~~~
@@ -913,8 +997,8 @@ The insertion path of the tile is the longest of the design (section 8.2). If
 a cell's gate enable is taken from its compare result, the path ends at the
 gate, whose clock arrives ahead of the cell's flops, and it loses that
 insertion delay. run_ready is the one tile input that does not end in a
-register. It drives the shift of the unloading row, about 2,200 flops, within
-the 712 ps left inside the tile. The macros need 50 ps of hold on all inputs
+register. It drives the shift of the unloading row, about 2,340 flops, within
+the 462 ps left inside the tile. The macros need 50 ps of hold on all inputs
 at all corners.
 
 17.5 Other targets
@@ -944,9 +1028,9 @@ are listed below.
 ============  ================================================================================
 +test         stimulus and checks
 ============  ================================================================================
-workload      full-rate random keys, m_axis_tready at 1, at least 10 full runs, throughput figure
-ties_jobs     equal keys within and across tiles, jobs of 1, 3, 4, 7, 8, 100, 196 and 200 records back to back, first record of each run on tile 0
-partial       jobs of 120, 150 and 164 bytes each followed by a normal job, a configuration beat inside a job, 192 records and a 20-byte remainder
+workload      full-rate random keys, m_axis_tready at 1, 11 full runs, throughput figure
+ties_jobs     equal keys within and across tiles, jobs of 1, 3, 4, 7, 8, 100, 196, 200, 212 and 216 records back to back, first record of each run on tile 0
+partial       jobs of 120, 150 and 164 bytes each followed by a normal job, a configuration beat inside a job, 208 records and a 20-byte remainder
 config        counts 8, 4, 8 after a job end and in mid-stream, counts 0 and 9, a configuration beat as the first beat after reset and after a finished job
 backpressure  m_axis_tready low for 2,000 cycles and in random patterns, peak of stat_slots_used, any write wait
 resets        each reset alone in mid-traffic at its minimum length, an access in the first cycle after it ends, both resets together, random start states, rst_n in each cycle of a request crossing its synchronizer
@@ -954,17 +1038,19 @@ sleep         sleep requests in mid-record, in mid-run, on the last beat of a jo
 bist          a test on an idle unit that passes, a start in mid-job that is refused and flagged, a planted stuck bit that fails, a test while asleep
 ============  ================================================================================
 
-The workload run sends one job of at least 10 full runs (1,920 records in
-3,000 beats) with no idle input cycle. Each tile then inserts a key once in 12
-or 13 cycles, which is the peak activity used for power. The run prints FIGURE
+The workload run sends one job of 11 full runs (2,288 records in 3,575 beats)
+with no idle input cycle. Each tile then inserts a key once in 12 or 13
+cycles, which is the peak activity used for power. The run prints FIGURE
 records_per_kcycle, the records accepted on s_axis per 1000 clk cycles. The
 count covers whole 25-beat groups (16 records each) from the first beat of the
-third run to the end of the stream. A full stream gives exactly 640, which is
-the goal, and a single lost input cycle in the window brings the figure below
-it. The run also checks that the output stays valid without a gap (Mersin-SRT
-interface, section 4.4).
+second run to the end of the stream, which is 130 groups. A full stream gives
+exactly 640, which is the goal, and a single lost input cycle in the window
+brings the figure below it. The run also checks that the output stays valid
+without a gap (Mersin-SRT interface, section 4.4).
 
-Further checks run outside the testbench, as listed below.
+Further checks run outside the testbench, as listed below. The layout checks
+read the final layouts and the reports of the whole sign-off of each level,
+and one that cannot read its inputs fails.
 
 ==========================  ===========================================================================
 check                       content
@@ -975,8 +1061,16 @@ scan shift simulation       a pattern flushed through every chain of both levels
 lane trial placement        one lane alone with its tree, hold repair at the fast corner and global routing, column utilization and overflow
 floorplan drop estimate     static drop on the top floorplan before placement, with bumps, macros at 10 mW and estimated logic power
 first synthesis cell count  counts of both levels against 26,000 and 18,000, SLVT share, choice of CELLS_PER_ROW
+SLVT share                  cells of each level whose master ends in _SL, against the limit of section 17.5
+tile output clamps          each tile output drives one AND gate of the top alone, on VDD, outside every tile and enabled as section 12.1 gives
+bus stages and regions      fab_clk register stages from fab_in to fab_out, supply and region of every cell on those paths (section 15.6)
+power intent                the UPF read by OpenROAD's read_upf on the top netlist, and every name in its strategies found in the netlist
+flat timing                 the top and each tile copy with their own parasitics, setup and hold in every mode at the slow and fast corners
+static drop of both levels  the top's drop plus the tile's on each supply, from the sign-off reports, against 2.4% at the workload's power
+clock-path slew             every clock tree pin at each mode and corner, only where the constraints limit clock-path slew
 ==========================  ===========================================================================
 
-No result exists yet. The figures in this specification are design values and
-first estimates, and measured figures are recorded with the runs that give
-them.
+The first synthesis, the tile layout and the top floorplan have run, and the
+figures that they gave are marked where they appear. The other figures of
+this specification are design values and first estimates, and measured
+figures are recorded with the runs that give them.
