@@ -71,10 +71,30 @@ proc element_exists {name} {
     return 0
 }
 
-# A control signal is a net, a top port or a pin of an instance.
+# A control signal is a net, a top port or a pin of an instance in the
+# netlist, or a net of the RTL. The UPF describes the design as written, and
+# synthesis keeps no name for the enables inside the power controller and
+# the clamps, so their RTL names are looked up in the list of the flattened
+# RTL's nets.
+set rtl_names [dict create]
+set stream [open [input_file UPF_RTL_NAMES]]
+foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line ne ""} {
+        dict set rtl_names $line 1
+    }
+}
+close $stream
+if {[dict size $rtl_names] == 0} {
+    fail "the RTL name list [input_file UPF_RTL_NAMES] is empty"
+}
+
 proc signal_exists {name} {
     set block [ord::get_db_block]
     if {[$block findNet $name] ne "NULL" || [$block findBTerm $name] ne "NULL"} {
+        return 1
+    }
+    if {[dict exists $::rtl_names [string map {/ .} $name]]} {
         return 1
     }
     return [element_exists $name]
@@ -184,4 +204,4 @@ foreach miss $misses {
 if {[llength $misses]} {
     fail "[llength $misses] faults in the power intent"
 }
-puts "PASS upf: read without error, every strategy names objects of the netlist"
+puts "PASS upf: read without error, every strategy names objects of the netlist or the RTL"

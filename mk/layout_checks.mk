@@ -70,10 +70,21 @@ check-bus:
 #------------------------------------------------------------------------------
 
 # The router reads the whole file; the open timer's reader refuses most of
-# its commands, so it cannot stand in here.
-check-upf:
+# its commands, so it cannot stand in here. Names are checked against the
+# netlist and against the nets of the flattened RTL.
+UPF_RTL_NAMES := $(CHECKS_OUT)/upf/rtl_names.txt
+
+$(UPF_RTL_NAMES): $(TOP_RTL)
+	@mkdir -p $(@D)
+	yosys -q -p "read_verilog -sv $(TOP_RTL); hierarchy -top mersin_srt; blackbox srt_tile; proc; flatten; \
+	    tee -q -o $@.raw select -list w:*" > $(@D)/yosys.log 2>&1
+	sed -e 's|^mersin_srt/||' -e 's|^\\||' $@.raw > $@
+	@test -s $@
+
+check-upf: $(UPF_RTL_NAMES)
 	$(call run_check,$(CHECKS_OUT)/upf.log,upf,UPF_FILE=$(UPF_FILE) UPF_NETLIST=$(UPF_NETLIST) \
-	    UPF_TILE_LEF=$(TILE_LEF) UPF_SCRATCH=$(CHECKS_OUT)/upf $(PNR) checks/check_upf.tcl)
+	    UPF_RTL_NAMES=$(UPF_RTL_NAMES) UPF_TILE_LEF=$(TILE_LEF) UPF_SCRATCH=$(CHECKS_OUT)/upf \
+	    $(PNR) checks/check_upf.tcl)
 
 #------------------------------------------------------------------------------
 # Flat timing
