@@ -140,21 +140,13 @@ module srt_in_align (
     wire [799:0]  record;
 
     generate
-        for (i = 0; i < 1024; i = i + 1) begin : g_shift_256
-            localparam integer COPY = (4 * i) / 1024;
-            assign shifted_256[i] = shift_copy[4*COPY + 3] ? window[i + 256] : window[i];
-        end
-        for (i = 0; i < 896; i = i + 1) begin : g_shift_128
-            localparam integer COPY = (4 * i) / 896;
-            assign shifted_128[i] = shift_copy[4*COPY + 2] ? shifted_256[i + 128] : shifted_256[i];
-        end
-        for (i = 0; i < 832; i = i + 1) begin : g_shift_64
-            localparam integer COPY = (4 * i) / 832;
-            assign shifted_64[i] = shift_copy[4*COPY + 1] ? shifted_128[i + 64] : shifted_128[i];
-        end
-        for (i = 0; i < 800; i = i + 1) begin : g_shift_32
-            localparam integer COPY = (4 * i) / 800;
-            assign record[i] = shift_copy[4*COPY] ? shifted_64[i + 32] : shifted_64[i];
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_shift
+            wire [3:0] quarter_shift = shift_copy[4*quarter +: 4];
+
+            assign shifted_256[256*quarter +: 256] = quarter_shift[3] ? window[256*quarter + 256 +: 256] : window[256*quarter +: 256];
+            assign shifted_128[224*quarter +: 224] = quarter_shift[2] ? shifted_256[224*quarter + 128 +: 224] : shifted_256[224*quarter +: 224];
+            assign shifted_64[208*quarter +: 208] = quarter_shift[1] ? shifted_128[208*quarter + 64 +: 208] : shifted_128[208*quarter +: 208];
+            assign record[200*quarter +: 200] = quarter_shift[0] ? shifted_64[200*quarter + 32 +: 200] : shifted_64[200*quarter +: 200];
         end
     endgenerate
 
