@@ -13,6 +13,7 @@ include mk/top.mk
 include mk/check.mk
 include mk/layout_checks.mk
 include mk/ci.mk
+include mk/verify.mk
 
 .PHONY: all test signoff clean
 

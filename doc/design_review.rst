@@ -5,7 +5,9 @@ Mersin-SRT design review
 The architecture was reviewed against the Mersin-SRT requirements before
 design work, and each fault found is listed below with its failing case, its
 fix in the Mersin-SRT specification (by section) and the test or run that
-covers it. No test or run has been made yet.
+covers it. Testbench runs are named as the sign-off command names them
+(test=NAME). The power-off simulation and the four-state boot are the
+project's own simulations (make verify-power-off, make verify-four-state).
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +29,8 @@ covers it. No test or run has been made yet.
      - A close transfer to each tile of the run, an empty end transfer on the
        run port, the run's tile mask passed to the merge tree, and a last flag
        in the merge FIFO (sections 8.1, 8.4 and 9.1).
-     - ties_jobs
-     - fixed in specification, test planned
+     - test=ties
+     - fixed, test passes
    * - DR-2
      - A sleep request at beat 500 of a 1,000-record job held s_axis_tready
        low at once. s_axis_tlast then did not arrive, the open run did not
@@ -36,8 +38,8 @@ covers it. No test or run has been made yet.
      - serious
      - The input is taken up to the last beat of the open job and then held
        off until the acknowledge falls (section 12.3).
-     - sleep
-     - fixed in specification, test planned
+     - test=sleep, power-off simulation
+     - fixed, tests pass
    * - DR-3
      - A change to four tiles right after a 100-record run leaves 12 records
        in each of tiles 4 to 7. Gating their clocks hangs the merge, and
@@ -47,8 +49,8 @@ covers it. No test or run has been made yet.
      - Each run carries its tile mask, a tile clock stops only once both rows
        are empty, and counts outside 1 to 8 are ignored and flagged (sections
        10 and 12.5).
-     - config
-     - fixed in specification, test planned
+     - test=config
+     - fixed, test passes
    * - DR-4
      - bist_start at cycle 400 of a 384-record job finds about 205 payloads in
        the run buffer. March C- overwrites all words, and those records leave
@@ -56,8 +58,8 @@ covers it. No test or run has been made yet.
      - serious
      - The test starts only on an idle unit. A start while busy is ignored and
        sets stat_err_bist (section 14).
-     - bist
-     - fixed in specification, test planned
+     - test=bist, stuck macro bit fault
+     - fixed, test passes and fails with the fault
    * - DR-5
      - A short rst_n while asleep returned the power controller to a state
        with open clamps, and unknown values from the unpowered tiles reached
@@ -68,8 +70,8 @@ covers it. No test or run has been made yet.
      - The reset state is isolated, and after reset the controller sleeps or
        runs the wake sequence, which clocks the tiles under reset. scan_en
        opens the scan_out clamps (sections 12.1 and 12.4).
-     - sleep, resets, power-off simulation
-     - fixed in specification, test planned
+     - test=sleep, test=resets, power-off simulation, four-state boot
+     - fixed, tests pass
    * - DR-6
      - A 150-byte job leaves a 50-byte remainder that the first bytes of the
        next job complete, and each later key is taken from the wrong bytes
@@ -77,8 +79,8 @@ covers it. No test or run has been made yet.
      - serious
      - The run closes at the job end, the remainder is dropped and
        stat_err_partial is set (section 11).
-     - partial
-     - fixed in specification, test planned
+     - test=partial
+     - fixed, test passes
    * - DR-7
      - A single VDD bump row over the spine feeds 60 mW of macros and all top
        logic. An estimate scaled from a known case of the kit gives 2.0 to
@@ -106,8 +108,8 @@ covers it. No test or run has been made yet.
      - minor
      - The goal is 640, and no idle cycle is allowed between output runs
        (sections 9.3 and 18).
-     - workload
-     - fixed in specification, test planned
+     - test=workload
+     - fixed, test passes at 640
    * - DR-10
      - Under output back-pressure the tile FIFOs, the dealer's key registers
        and the write stage hold slots beyond the two runs and the merge FIFO,
@@ -116,8 +118,8 @@ covers it. No test or run has been made yet.
      - The slot count is derived again with all holders (about 460 at most),
        no write is expected to wait, and a wait sets stat_err_wait (section
        7).
-     - backpressure
-     - fixed in specification, test planned
+     - test=backpressure
+     - fixed, test passes, peak 447 slots and no wait
    * - DR-11
      - The sign-off size bar allows 1.5 times a cell count that is set at
        twice the estimate, and a tile of 78,000 cells would pass. The top's
@@ -137,8 +139,8 @@ covers it. No test or run has been made yet.
      - A partial ending is defined by the bytes left after the last complete
        record at s_axis_tlast. Any such bytes are dropped and flagged, even
        when the beat completes a record (section 11).
-     - partial
-     - fixed in specification, test planned
+     - test=partial
+     - fixed, test passes
    * - DR-13
      - The unit is asleep with the request high when rst_n is pulsed. The
        request synchronizer still shows 0 just after the reset, and the
@@ -148,8 +150,8 @@ covers it. No test or run has been made yet.
      - After reset the controller stays isolated for a settle wait of 4 clk
        cycles, until the live request has passed the synchronizer, and only
        then chooses sleep or wake (section 12.4).
-     - sleep, resets, power-off simulation
-     - fixed in specification, test planned
+     - test=sleep, test=resets, power-off simulation
+     - fixed, tests pass
    * - DR-14
      - A configuration beat as the first beat after reset closes a run that
        holds no record. The last flag has no record to travel with. The packer
@@ -159,8 +161,8 @@ covers it. No test or run has been made yet.
      - A close with no record since the previous close creates no run. It
        sends no close transfer and no mask, and no output beat follows. The
        configuration still takes effect (sections 8.1 and 10).
-     - config, partial
-     - fixed in specification, test planned
+     - test=config, test=partial
+     - fixed, tests pass
    * - DR-15
      - After a 7-record job on eight tiles, two equal keys A and B of the next
        job leave as B, A if dealing continues at tile 7, and as A, B if it
@@ -169,5 +171,5 @@ covers it. No test or run has been made yet.
      - serious
      - The first record of each run goes to tile 0, after a short run and
        after a change of tile count as well (section 8.1).
-     - ties_jobs, config
-     - fixed in specification, test planned
+     - test=ties, test=config
+     - fixed, tests pass

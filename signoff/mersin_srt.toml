@@ -72,3 +72,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after the floorplan, and the top's scan outputs are tied low in the RTL"
+
+#------------------------------------------------------------------------------
+# Coverage
+#------------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "srt_pwr_ctrl"
+text   = ["default:"]
+reason = "the sequencer resets to SETTLE and moves only between its eleven named states, so no input reaches the codes 11 to 15 that the default arm returns to SETTLE"
+
+#------------------------------------------------------------------------------
+# Faults
+#------------------------------------------------------------------------------
+# A stuck bit in the macro model must end the memory test with bist_fail set
+[[fault]]
+patch = "tests/faults/stuck_macro_bit.patch"
+fails = "bench"

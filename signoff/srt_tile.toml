@@ -5,7 +5,9 @@
 include = "signoff/srt_tile.limits.toml"
 design  = "designs/srt_tile.json"
 
-# Supply sources are left out until the tile's grid exists.
+# The grid ends in M6 straps that are the tile's supply pins, and the top
+# joins every strap from M7. Drop is therefore counted from those pins, and
+# no other sources are given.
 
 [files]
 synth = "build/synth/srt_tile/synth.v"
@@ -53,3 +55,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after the floorplan, and scan_out is tied low in the RTL"
+
+#------------------------------------------------------------------------------
+# Power
+#------------------------------------------------------------------------------
+# The full-rate run with random keys keeps every row inserting, which is the
+# peak workload of the tile.
+[power]
+workload = "test=workload"
+
+#------------------------------------------------------------------------------
+# Faults
+#------------------------------------------------------------------------------
+# A stuck bit in the macro model must end the memory test with bist_fail set
+[[fault]]
+patch = "tests/faults/stuck_macro_bit.patch"
+fails = "bench"

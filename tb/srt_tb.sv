@@ -41,6 +41,10 @@ module srt_tb;
   localparam int KEY_EXTREMES   = 7;
   localparam int KEY_MODES      = 8;
 
+  // Ordered by arrival parity, never drawn by the random run
+  localparam int KEY_EVEN_FIRST = 8;
+  localparam int KEY_ODD_FIRST  = 9;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW    = 1;
   localparam int READY_RANDOM = 2;
@@ -238,6 +242,7 @@ module srt_tb;
 
   int  slots_peak;
   int  slots_nonzero_edges;
+  int  output_wait_edges;
   bit  check_drain_output;
 
   bit  reset_seen;
@@ -510,6 +515,11 @@ module srt_tb;
     if (!stat_busy && (slots_nonzero_edges > 3 || job_open_edges > 3))
       fail($sformatf("stat_busy low with a job open or %0d slots in use", stat_slots_used));
 
+    // A beat that waits on m_axis still holds a record of the merge path
+    output_wait_edges = m_axis_tvalid ? output_wait_edges + 1 : 0;
+    if (!stat_busy && output_wait_edges > 2)
+      fail("stat_busy low while an output beat waits");
+
     // power handshake
     if (pmu_sleep_ack && s_axis_tready)
       fail("s_axis_tready high while pmu_sleep_ack is high");
@@ -654,6 +664,7 @@ module srt_tb;
   //----------------------------------------------------------------------------
 
   int         record_serial;
+  int         job_first_serial;
   bit [79:0]  key_base;
   bit [79:0]  key_set [4];
 
@@ -690,6 +701,10 @@ module srt_tb;
       end
       KEY_DESCENDING: begin
         key = {48'hFFFF_FFFF_FFFF, ~32'(record_serial)};
+      end
+      KEY_EVEN_FIRST, KEY_ODD_FIRST: begin
+        key = record[79:0];
+        key[79:72] = ((record_serial - job_first_serial) % 2 == (key_mode == KEY_EVEN_FIRST ? 0 : 1)) ? 8'h00 : 8'hFF;
       end
       default: begin
         pick = stimulus.range(0, 3);
@@ -734,6 +749,7 @@ module srt_tb;
     int           produced;
 
     total    = records * RECORD_BYTES + extra_bytes;
+    job_first_serial = record_serial;
     fill     = 0;
     produced = 0;
     beat.data = '0;
@@ -877,6 +893,7 @@ module srt_tb;
   endtask
 
   task automatic power_on_reset(bit request);
+    #(period_ns * 0.1);
     rst_n          = 1'b0;
     fab_rst_n      = 1'b0;
     pmu_sleep_req  = request;
@@ -965,6 +982,38 @@ module srt_tb;
       fail($sformatf("%s: bist_done still high after an accepted start", label));
     if (!expect_start && !bist_running_tb && !stat_err_bist)
       fail($sformatf("%s: refused start did not set stat_err_bist", label));
+  endtask
+
+  // The beat and bist_start are set between edges, as in pulse_core_reset,
+  // so that both meet the same edge whatever the order of the processes.
+  task automatic start_with_beat(string label);
+    input_beat_t beat;
+    while (!unit_idle())
+      @(posedge clk);
+    wait_cycles(4);
+    if (!s_axis_tready)
+      fail($sformatf("%s: s_axis_tready low on an idle unit", label));
+    input_hold = 1'b1;
+    new_key_sets();
+    send_job(30, KEY_FEW);
+    beat = input_queue.pop_front();
+    #(period_ns / 4.0);
+    s_axis_tdata      = beat.data;
+    s_axis_tkeep      = beat.keep;
+    s_axis_tlast      = beat.last;
+    s_axis_tuser      = beat.user;
+    s_axis_tvalid     = 1'b1;
+    bist_start        = 1'b1;
+    err_bist_expected = 1'b1;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    bist_start = 1'b0;
+    input_hold = 1'b0;
+    wait_cycles(8);
+    if (!stat_err_bist)
+      fail($sformatf("%s: refused start did not set stat_err_bist", label));
+    if (beats_accepted == 0 || !job_open_tb)
+      fail($sformatf("%s: the beat of the start cycle was not taken", label));
   endtask
 
   task automatic wait_memory_test(string label);
@@ -1194,6 +1243,28 @@ module srt_tb;
     ready_mode         = READY_ALWAYS;
     input_idle_percent = 0;
     wait_idle("random ready");
+
+    // last beat of a lone job held on m_axis, with nothing else in flight
+    ready_mode    = READY_RANDOM;
+    ready_percent = 10;
+    for (int records = 1; records <= 4; records++) begin
+      send_job(records, KEY_RANDOM);
+      wait_idle("last beat held");
+    end
+
+    // Bank pressure. With the output held, writes alternate the banks, so
+    // the parity orders make the first full run leave one bank's records
+    // first and the next run the other bank's. The writes that resume during
+    // the second stretch are forced away from the bank being read, which
+    // fills that bank to within a few slots of its 256.
+    ready_mode = READY_LOW;
+    send_job(11, KEY_RANDOM);
+    send_job(FULL_RUN, KEY_EVEN_FIRST);
+    send_job(FULL_RUN, KEY_ODD_FIRST);
+    send_job(FULL_RUN, KEY_RANDOM);
+    wait_cycles(1500);
+    ready_mode = READY_ALWAYS;
+    wait_idle("bank pressure");
     $display("backpressure: slots_used peak %0d over the run", slots_peak);
   endtask
 
@@ -1368,6 +1439,10 @@ module srt_tb;
     start_memory_test(1'b0, "slots in use");
     wait_idle("slots in use");
 
+    // start in the cycle in which the first beat of a job is taken
+    start_with_beat("beat in the start cycle");
+    wait_idle("beat in the start cycle");
+
     // rst_n during a test
     start_memory_test(1'b1, "reset during test");
     wait_cycles(200);
@@ -1428,8 +1503,10 @@ module srt_tb;
   //----------------------------------------------------------------------------
 
   initial begin
-    rst_n              = 1'b0;
-    fab_rst_n          = 1'b0;
+    // Both resets fall in power_on_reset, after time 0, so that the
+    // asynchronous clears see an edge from any start state.
+    rst_n              = 1'b1;
+    fab_rst_n          = 1'b1;
     s_axis_tdata       = '0;
     s_axis_tkeep       = '0;
     s_axis_tlast       = 1'b0;
@@ -1480,6 +1557,7 @@ module srt_tb;
     bist_tests_done    = 0;
     slots_peak         = 0;
     slots_nonzero_edges = 0;
+    output_wait_edges  = 0;
     check_drain_output = 1'b0;
     fab_data_history   = '{default: '0};
     fab_valid_history  = '{default: 1'b0};
@@ -1488,6 +1566,7 @@ module srt_tb;
     fab_reset_seen     = 1'b0;
     fab_checked        = 0;
     record_serial      = 0;
+    job_first_serial   = 0;
     key_base           = '0;
     key_set            = '{default: '0};
     #0;
