@@ -42,3 +42,26 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 puts "report: $report, worst paths in $worst"
+
+# Slack and size at each corner
+foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
+    puts [format "corner %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f (ps)" $corner \
+        [worst_slack -max {*}$scene] [total_negative_slack -max {*}$scene] \
+        [worst_slack -min {*}$scene] [total_negative_slack -min {*}$scene]]
+}
+
+set cell_count 0
+set tap_count  0
+set fill_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $tap_cell} {
+        incr tap_count
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+        incr fill_count
+    } else {
+        incr cell_count
+    }
+}
+puts "cells: $cell_count cells, $tap_count taps, $fill_count fill and decap"

@@ -15,16 +15,28 @@ set lib_dir           $platform_dir/lib/NLDM
 
 # Flops and clock gates are RVT; synthesis adds LVT and SLVT logic
 set cell_lefs {}
-set slow_libs [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+set cell_gds  {}
 foreach flavour {R L SL} {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-    lappend slow_libs \
-        $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_SS_nldm_220122.lib.gz \
-        $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_AO_${flavour}VT_SS_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_OA_${flavour}VT_SS_nldm_211120.lib.gz
+    lappend cell_gds  $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+
+# Liberty of each corner; a stage names the corners it loads
+#                     corner   library tag
+foreach {corner tag} {slow     SS
+                      typical  TT
+                      fast     FF} {
+    set ${corner}_libs [list $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib]
+    foreach flavour {R L SL} {
+        lappend ${corner}_libs \
+            $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${flavour}VT_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${flavour}VT_${tag}_nldm_211120.lib.gz
+    }
 }
 set rc_script         $platform_dir/setRC.tcl
+set rc_rules          $platform_dir/rcx_patterns.rules
 
 # Fractional drives stay out for routability; DFFHQx4 has no scan twin
 set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
@@ -123,3 +135,35 @@ set scan_flop_pattern {^SDFHx[0-9]_ASAP7_75t_}
 set place_density     0.64
 set setup_margin      0.0
 set report_paths      10
+
+#------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+
+# Clock wires are estimated as M5, where the tree runs, since the platform's
+# clock figure (51 ohm/um) is nearly three times M5's own
+set clock_wire_layer  M5
+set clock_buffers     {BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew    25
+
+# Repair after the tree, in ps. The hold margin covers the few ps that
+# flat timing of the whole die reads worse inside a tile.
+set cts_setup_margin  15
+set hold_margin       10
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+# Global routing keeps a quarter of each layer's tracks for the detailed
+# router, as the platform does
+set route_adjustment  0.25
+set route_threads     4
+set route_setup_margin 10
+
+# Routed setup came out 10 to 15 ps better than on global routes, so a miss
+# of up to 2% of the period there goes on to detailed routing
+set route_start_miss  25
+
+set fill_cells        {DECAP* FILLER*}
