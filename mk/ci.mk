@@ -4,20 +4,20 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-lock ci-function-tile ci-function-top ci-tile-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-lock ci-function-tile ci-function-top ci-tile-flow ci-equiv ci-early ci-floorplan ci-verify
 
-ci: ci-lock ci-function-tile ci-function-top ci-tile-flow ci-equiv ci-early ci-floorplan
+ci: ci-lock ci-function-tile ci-function-top ci-verify ci-tile-flow ci-equiv ci-early ci-floorplan
 	@echo "ci: every step passed"
 
 ci-lock:
 	signoff lock
 
-# Testbench, design description and mutants of each level
+# Testbench, design description, mutants and coverage of each level
 ci-function-tile:
-	signoff run signoff/srt_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+	signoff run signoff/srt_tile.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/tile_function
 
 ci-function-top:
-	signoff run signoff/mersin_srt.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/mersin_srt.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
 
 # The tile's flow through placement
 ci-tile-flow: tile-place
@@ -31,3 +31,6 @@ ci-early: tile-place synth-top
 	signoff run signoff/mersin_srt.toml -j $(THREADS) --early $(BUILD)/synth/mersin_srt/synth.v --out $(CI_OUT)/top_early
 
 ci-floorplan: check-floorplan-tile
+
+# The project's own RTL simulations
+ci-verify: verify
