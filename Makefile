@@ -14,6 +14,7 @@ include mk/check.mk
 include mk/layout_checks.mk
 include mk/ci.mk
 include mk/verify.mk
+include mk/signoff.mk
 
 .PHONY: all test signoff clean
 

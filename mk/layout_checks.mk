@@ -7,8 +7,8 @@ LAYOUT_CHECK := openroad -no_splash -exit
 
 # Whole sign-off runs of each level, whose final netlists, parasitics and
 # reports the checks read
-TOP_SIGNOFF  ?= $(BUILD)/so/top_full
-TILE_SIGNOFF ?= $(BUILD)/so/tile_full
+TOP_SIGNOFF  ?= $(BUILD)/so/mersin_srt
+TILE_SIGNOFF ?= $(BUILD)/so/srt_tile
 
 # Final layouts, or the placed ones until the router has run
 TOP_DEF      = $(firstword $(wildcard $(TOP_BUILD)/final.def) $(TOP_BUILD)/3_place.def)
