@@ -90,7 +90,7 @@ project's own simulations (make verify-power-off, make verify-four-state).
        2.0% for the top and 0.4% for the tile, and a dense M8 and M9 mesh over
        the macro row (sections 15.5 and 17.3).
      - floorplan drop estimate
-     - fixed in specification, run planned
+     - run: 0.74% on VDD with three spine rows, 1.63% with one (estimate)
    * - DR-8
      - A lane column of 10 um has about 504 um2 of rows between two walls of
        523 macro pins. Its registers, read mux and wrapper muxes take about
@@ -100,7 +100,7 @@ project's own simulations (make verify-power-off, make verify-four-state).
      - Lane columns of about 20 um, a spine of about 300 um, and stream logic
        spread into the free west ends of the tile bands (section 15.1).
      - lane trial placement
-     - fixed in specification, run planned
+     - run: the 20 um column placed and routed globally with no overflow
    * - DR-9
      - A full run is 300 beats in and 300 out. The output has no spare cycle.
        A goal of 638 records per 1000 cycles let one lost cycle in two runs
@@ -130,7 +130,7 @@ project's own simulations (make verify-power-off, make verify-four-state).
        by half. Counts are reported against 26,000 and 18,000, and
        CELLS_PER_ROW is set from them (section 2).
      - first synthesis cell count
-     - no change, run planned
+     - run: tile 18,478 at 26 cells a row, top 68,962, top size open
    * - DR-12
      - A 120-byte job ends with a beat that completes its first record and
        leaves 20 bytes of a second. Since that beat completes a record, the 20

@@ -1,5 +1,5 @@
 #------------------------------------------------------------------------------
-# top.mk  Top-level floorplan, grid, drop estimate, lane trial, placement
+# top.mk  Top-level layout from floorplan to GDS
 #------------------------------------------------------------------------------
 
 TOP_BUILD       := $(BUILD)/mersin_srt
@@ -12,13 +12,16 @@ TILE_LEF        ?= $(TILE_VIEWS)/srt_tile.lef
 TILE_LIB_SLOW   ?= $(TILE_VIEWS)/srt_tile_slow.lib
 TILE_LIB_FAST   ?= $(TILE_VIEWS)/srt_tile_fast.lib
 
+TOP_HOOKS       ?= tools/top_layout_hooks.tcl
+
 TOP_ENV := TOP_BUILD_DIR=$(TOP_BUILD) LANE_BUILD_DIR=$(LANE_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
            TOP_SDC=$(TOP_LAYOUT_SDC) TILE_LEF=$(TILE_LEF) \
-           TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST)
+           TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
+           TOP_LAYOUT_HOOKS=$(TOP_HOOKS)
 
 # The netlist and the tile's views come from other parts of the build. They
 # are checksummed with each stage but never remade from here.
-TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/queries.tcl
+TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/queries.tcl $(TOP_HOOKS)
 TOP_TIMING   := $(TOP_FLOW)/libraries.tcl constraints/mersin_srt.sdc $(TOP_LAYOUT_SDC)
 TOP_DESIGN   := $(TOP_FLOW)/read_design.tcl $(TOP_TIMING)
 TOP_EXTERNAL := $(TOP_NETLIST) $(TILE_LEF) $(wildcard $(TILE_LIB_SLOW) $(TILE_LIB_FAST))
@@ -41,6 +44,12 @@ top_place_script        := $(TOP_FLOW)/place.tcl
 top_place_inputs        := $(top_place_script)              $(TOP_BUILD)/2_grid.odb $(TOP_TIMING)
 top_lane_script         := flow/lane/trial.tcl
 top_lane_inputs         := $(top_lane_script)               $(TOP_FLOW)/grid_cells.tcl $(TOP_DESIGN)
+top_cts_script          := $(TOP_FLOW)/cts.tcl
+top_cts_inputs          := $(top_cts_script)                $(TOP_FLOW)/report_stage.tcl \
+                           $(TOP_BUILD)/3_place.odb $(TOP_TIMING)
+top_route_script        := $(TOP_FLOW)/route.tcl
+top_route_inputs        := $(top_route_script)              $(TOP_FLOW)/report_stage.tcl \
+                           $(TOP_BUILD)/4_cts.odb $(TOP_TIMING)
 
 # What each stage leaves behind
 top_floorplan_output    := $(TOP_BUILD)/1_floorplan.odb
@@ -49,15 +58,21 @@ top_bumps_output        := $(TOP_BUILD)/bump_points.csv
 top_ir_estimate_output  := $(TOP_BUILD)/ir_estimate.rpt
 top_place_output        := $(TOP_BUILD)/3_place.odb
 top_lane_output         := $(LANE_BUILD)/lane_trial.rpt
+top_cts_output          := $(TOP_BUILD)/4_cts.odb
+top_route_output        := $(TOP_BUILD)/final.odb
 
-TOP_STAGES := floorplan grid bumps ir_estimate place lane
+TOP_STAGES := floorplan grid bumps ir_estimate place lane cts route
 
-.PHONY: top-floorplan top-ir-estimate top-place lane-trial top-bumps top-picture top-clean
+.PHONY: top-floorplan top-ir-estimate top-place lane-trial top-bumps top-picture top-clean \
+        top-cts top-route top-gds top-layout-picture top-early
 
 top-floorplan:   $(top_floorplan_output) $(top_grid_output) $(top_bumps_output)
 top-ir-estimate: $(top_ir_estimate_output)
 top-place:       $(top_place_output)
 lane-trial:      $(top_lane_output)
+top-cts:         $(top_cts_output)
+top-route:       $(top_route_output)
+top-gds:         $(TOP_BUILD)/final.gds
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when
 # one of them changes, so a stage reruns on new content and not on a date.
@@ -82,7 +97,43 @@ endef
 
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
-.PRECIOUS: $(TOP_BUILD)/%.odb $(TOP_BUILD)/stamps/%.sha256
+.PRECIOUS: $(TOP_BUILD)/%.odb $(TOP_BUILD)/%.def $(TOP_BUILD)/stamps/%.sha256
+
+#------------------------------------------------------------------------------
+# GDS of the routed top
+#------------------------------------------------------------------------------
+
+# The platform's layer map and cell layouts are read where they lie
+TILE_GDS        ?= $(TILE_VIEWS)/srt_tile.gds
+KLAYOUT         ?= klayout
+TOP_GDS_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(TILE_LEF)
+TOP_GDS_CELLS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE_GDS)
+
+top_gds_inputs  := $(TOP_FLOW)/merge_gds.py $(TOP_BUILD)/final.def $(TILE_GDS)
+
+$(TOP_BUILD)/stamps/gds.sha256: $(top_gds_inputs) FORCE
+	$(top_stamp)
+
+# The run buffer macros have no layout in the kit and stay empty cells
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha256
+	@echo "top gds: $(TOP_FLOW)/merge_gds.py"
+	@start=$$(date +%s); \
+	$(KLAYOUT) -zz -r $(TOP_FLOW)/merge_gds.py -rd def_file=$(TOP_BUILD)/final.def -rd out_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_files=$(TOP_GDS_LEFS)" \
+	    -rd "gds_files=$(TOP_GDS_CELLS)" -rd 'allow_empty=fakeram7_.*' > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }; \
+	echo "top gds: $$(( $$(date +%s) - start )) s"
+
+$(TOP_BUILD)/final.def: $(top_route_output)
+
+#------------------------------------------------------------------------------
+# Early sign-off on the placed DEF
+#------------------------------------------------------------------------------
+
+top-early: $(top_place_output)
+	signoff run signoff/mersin_srt.toml -j $(THREADS) --early $(TOP_BUILD)/3_place.def --out $(BUILD)/so/top_early_place
 
 #------------------------------------------------------------------------------
 # Bump list and feed points kept with the sources
@@ -99,6 +150,11 @@ top-bumps: $(top_bumps_output)
 
 top-picture: $(top_grid_output)
 	PICTURE_DEF=$(TOP_BUILD)/2_grid.def PICTURE_FILE=doc/floorplan.png TILE_LEF=$(TILE_LEF) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
+
+# Picture of the routed top, supply nets left out
+top-layout-picture: $(top_route_output)
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=doc/top_layout.png PICTURE_WIDTH=600 TILE_LEF=$(TILE_LEF) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
 
 top-clean:

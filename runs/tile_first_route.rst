@@ -115,7 +115,9 @@ verdict                   FAIL          FAIL (record)
 4. Not checked
 --------------
 
-The record check stays open until a run with ``--record`` is committed. Flat
+A third whole run with ``--record`` (build/so/srt_tile, commit 12a007b)
+wrote runs/signoff.csv and ended with SIGNOFF PASS, every figure equal to the
+second run's. Flat
 timing of the tile inside the top, with both netlists and parasitics, was not
 run, so the tile's +9.7 ps of hold at FF is not yet held against the top's
 tree. The routed tile fills 60.2% of its core against the 58% of the

@@ -2,10 +2,10 @@
 # mersin_srt.toml  Sign-off configuration of the Mersin-SRT top
 #------------------------------------------------------------------------------
 
-include = "signoff/mersin_srt.limits.toml"
+# The supply sources are the points on M9 under each bump, which the bump
+# script writes from the floorplan
+include = ["signoff/mersin_srt.limits.toml", "flow/top/power_sources.toml"]
 design  = "design.json"
-
-# Supply sources (the bump rows) are left out until the top's grid exists.
 
 [files]
 synth = "build/synth/mersin_srt/synth.v"
@@ -41,6 +41,8 @@ name = "srt_tile"
 lef  = "build/srt_tile/views/srt_tile.lef"
 gds  = "build/srt_tile/views/srt_tile.gds"
 lib  = { slow = "build/srt_tile/views/srt_tile_slow.lib", typical = "build/srt_tile/views/srt_tile_typical.lib", fast = "build/srt_tile/views/srt_tile_fast.lib" }
+# The tile's own whole sign-off run, which make signoff writes there
+report = "build/so/srt_tile/report.json"
 
 #------------------------------------------------------------------------------
 # Crossings

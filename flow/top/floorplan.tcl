@@ -36,12 +36,13 @@ set lanes_w   [expr {$lane_count * $lane_w}]
 set tiles_w   [expr {$tiles_per_row * $tile_w + ($tiles_per_row - 1) * $channel_width}]
 set die_w     [snap_up [expr {max($west_end + $lanes_w, $tiles_w) + $east_end}] $site_w]
 
-# Heights from the south edge up
-set y_south   [snap_up $edge_strip $row_h]
+# Heights from the south edge up. The edge strips round down to whole rows,
+# since their width is a limit.
+set y_south   [snap_down $edge_strip $row_h]
 set y_spine   [snap_up [expr {$y_south + $tile_h}] $row_h]
 set y_rams    [snap_up [expr {$y_spine + $strip_height}] $row_h]
 set y_north   [snap_up [expr {$y_rams + $ram_h + $strip_height}] $row_h]
-set die_h     [snap_up [expr {$y_north + $tile_h + $edge_strip}] $row_h]
+set die_h     [snap_down [expr {$y_north + $tile_h + $edge_strip}] $row_h]
 set spine_h   [expr {$y_north - $y_spine}]
 set band_free [expr {$die_w - $east_end - $tiles_w}]
 
@@ -100,7 +101,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 #------------------------------------------------------------------------------
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo_y
 
 dict for {number box} $tile_boxes {
     lassign $box x1 y1 x2 y2
@@ -150,14 +151,21 @@ proc guide_height {cells width} {
     return [snap_up [expr {max($height, $::guide_min_rows * $::row_h)}] $::row_h]
 }
 
-set y_strip_north [expr {$y_rams + $ram_h + $macro_row_halo}]
-set y_strip_south [expr {$y_rams - $macro_row_halo}]
+set y_strip_north [expr {$y_rams + $ram_h + $macro_row_halo_y}]
+set y_strip_south [expr {$y_rams - $macro_row_halo_y}]
 
-# Tile interfaces beside the pins, less the cells that two tiles claim
+# Tile interfaces beside the pins, less the cells that two tiles claim. Each
+# tile's clock gate joins its guide, so that the gated net to the tile's clock
+# pin stays short.
 set claims [dict create]
 dict for {number tile} $tiles {
     foreach inst [tile_interface_cells $tile] {
         dict lappend claims $inst $number
+    }
+    foreach iterm [[[$tile findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict lappend claims [$iterm getInst] $number
+        }
     }
 }
 set guide_report {}
@@ -181,15 +189,18 @@ dict for {number box} $tile_boxes {
     lappend guide_report [list tile_interface_$number $count [cell_area $cells] $guide]
 }
 
-# Bus stages in a band across the die, on the macro side of each strip
+# Bus stages in a band across the middle of each strip. Each register takes
+# a stack of vias down from the bus on M7, so the band is kept off the
+# macros' edge, where the lanes' data runs along the strip.
 foreach stage {north south} {
     set cells [bus_stage_cells $stage]
     set height [guide_height $cells [expr {$die_w - 2 * $core_x}]]
     if {$stage eq "north"} {
-        set bottom [snap_up $y_strip_north $row_h]
+        set middle [expr {($y_rams + $ram_h + $y_north) / 2}]
     } else {
-        set bottom [snap_down [expr {$y_strip_south - $height}] $row_h]
+        set middle [expr {($y_spine + $y_rams) / 2}]
     }
+    set bottom [snap_down [expr {$middle - $height / 2}] $row_h]
     set guide [list $core_x $bottom [expr {$die_w - $core_x}] [expr {$bottom + $height}]]
     set count [guide_cells bus_$stage [list $guide] $cells]
     lappend guide_report [list bus_$stage $count [cell_area $cells] $guide]
@@ -200,8 +211,9 @@ foreach stage {north south} {
 #------------------------------------------------------------------------------
 
 # Bus straight across the die, fab_in_ north and fab_out_ south bit for bit
-set bus_in  [concat [lsort -dictionary [get_ports fab_in_data*]] [get_ports fab_in_valid]]
-set bus_out [concat [lsort -dictionary [get_ports fab_out_data*]] [get_ports fab_out_valid]]
+# Names are sorted, not port handles, so that bit k of both buses lines up
+set bus_in  [concat [lsort -dictionary [lmap port [get_ports fab_in_data*] {get_name $port}]] fab_in_valid]
+set bus_out [concat [lsort -dictionary [lmap port [get_ports fab_out_data*] {get_name $port}]] fab_out_valid]
 set bus_bits  [llength $bus_in]
 set bus_start [expr {$die_w * (1 - $bus_pin_span) / 2}]
 set bus_step  [expr {$die_w * $bus_pin_span / ($bus_bits - 1)}]
@@ -211,9 +223,9 @@ proc on_m7_track {x} {
 }
 for {set bit 0} {$bit < $bus_bits} {incr bit} {
     set x [on_m7_track [expr {$bus_start + $bit * $bus_step}]]
-    place_pin -pin_name [get_name [lindex $bus_in $bit]]  -layer M7 -location [list $x $die_h] \
+    place_pin -pin_name [lindex $bus_in $bit]  -layer M7 -location [list $x $die_h] \
         -pin_size {0.032 0.4} -force_to_die_boundary
-    place_pin -pin_name [get_name [lindex $bus_out $bit]] -layer M7 -location [list $x 0] \
+    place_pin -pin_name [lindex $bus_out $bit] -layer M7 -location [list $x 0] \
         -pin_size {0.032 0.4} -force_to_die_boundary
 }
 

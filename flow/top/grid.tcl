@@ -103,7 +103,8 @@ source flow/top/grid_cells.tcl
 # M7 over each tile down to its M6 pins
 #------------------------------------------------------------------------------
 
-define_pdn_grid -macro -instances $tile_pattern -name tiles -grid_over_boundary
+define_pdn_grid -macro -instances $tile_pattern -name tiles -grid_over_boundary \
+    -halo [lrepeat 4 $tile_grid_halo]
 add_pdn_stripe -grid tiles -layer M7 -width $m7_width -pitch $tile_m7_pitch -offset [expr {$tile_m7_pitch / 4}] \
     -spacing [expr {$tile_m7_pitch / 2 - $m7_width}] -nets [list $tile_power $ground_net]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch

@@ -11,6 +11,7 @@ read_sdc $top_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
+stage_hook place
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -23,7 +24,15 @@ foreach inst [$block getInsts] {
 # Placement and repair
 #------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+# The placer reads the same layer adjustment as global routing, so that it
+# swells cells where the strips would run short of tracks
+foreach {layers adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Every switching port gets a buffer of its own beside its pin
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]

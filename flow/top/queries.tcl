@@ -91,7 +91,8 @@ proc lane_cells {macros} {
 }
 
 # Cells beside one tile's pins, its key register (drivers of its inputs),
-# clamps (loads of its outputs) and merge leaf (loads of the clamps)
+# clamps (loads of its outputs, the scan outputs' too) and merge leaf (loads
+# of the clamps)
 proc tile_interface_cells {tile} {
     set pins_in {}
     set pins_out {}
@@ -102,7 +103,7 @@ proc tile_interface_cells {tile} {
             continue
         }
         set name [$mterm getName]
-        if {[string match scan_* $name] || $name in {clk rst_n}} {
+        if {[string match scan_in* $name] || $name in {scan_en clk rst_n}} {
             continue
         }
         if {[$mterm getIoType] eq "INPUT"} {

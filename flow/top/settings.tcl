@@ -9,6 +9,16 @@ proc setting_from_env {name default} {
     return $default
 }
 
+# The router's own settings for a stage stand in a hook file named by
+# TOP_LAYOUT_HOOKS, which defines top_layout_hook
+proc stage_hook {stage} {
+    set hooks [setting_from_env TOP_LAYOUT_HOOKS ""]
+    if {$hooks ne ""} {
+        source $hooks
+        top_layout_hook $stage
+    }
+}
+
 #------------------------------------------------------------------------------
 # Inputs
 #------------------------------------------------------------------------------
@@ -50,7 +60,7 @@ set core_margin_sites   20
 set core_margin_rows    2
 
 # Spine of two interface strips around the macro row
-set strip_height        23.0
+set strip_height        26.0
 set lane_column         20.0
 set west_end            40.0
 set lane_count          3
@@ -61,6 +71,9 @@ set ram_lane_regexp     {lane\D{0,3}([0-2])}
 
 # Rows stop short of macros and tiles by this much
 set macro_row_halo      1.08
+# Above and below the macro row the rows stop further off, which leaves free
+# tracks along the macros' edges for the data leaving the lane columns
+set macro_row_halo_y    2.16
 set tile_row_halo       0.54
 set tap_distance        25.0
 set tap_cell            TAPCELL_ASAP7_75t_R
@@ -107,6 +120,9 @@ set m8_pitch            6.0
 set m9_width            1.6
 set m9_pitch            6.0
 
+# Core straps stop this far from a tile, clear of its pins on the edge
+set tile_grid_halo      0.4
+
 # Via cuts that keep V6 and V8 spacing
 set v6_cut_pitch        0.078
 set v8_cut_pitch        0.114
@@ -141,14 +157,57 @@ set tile_power_w        [setting_from_env TILE_POWER_W      0.015]
 # Placement
 #------------------------------------------------------------------------------
 
-set place_density       0.60
+set place_density       0.50
 set routing_layers      M2-M7
 set clock_layers        M4-M7
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tie_high            {TIEHIx1_ASAP7_75t_R H}
 set tie_low             {TIELOx1_ASAP7_75t_R L}
+set port_buffer         BUFx2_ASAP7_75t_R
 set place_setup_margin  0.0
 set max_displacement    20
+
+#------------------------------------------------------------------------------
+# Clock trees and repair
+#------------------------------------------------------------------------------
+
+set cts_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer     BUFx12_ASAP7_75t_R
+set cts_wire_layer      M5
+# Skew and register pin slew in ps. The slew aim at the slow corner keeps the
+# typical one under the kit's 60 ps at sign-off.
+set cts_max_skew        40
+set cts_max_slew        60
+set cts_ndr             half
+# The platform bars every xp cell, the delay cells too. Hold repair at the
+# ports and macro inputs needs about a third as many of them as of buffers.
+set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set cts_setup_margin    10
+set cts_hold_margin     20
+set tile_clock_gates    {u_tile_clock_gate_*.u_icg}
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+
+set route_threads       4
+set route_seed          1
+# Capacity held back per layer for pin access and detours. M6 is the one
+# level that crosses the macro row, where it carries the lanes' read and write
+# data to and from the west end with no pins, so less is held back there. At
+# the platform's 0.25 below M6 single gcells stayed one track over where the
+# macros' pin walls and the tiles' corners cut them in part.
+set route_adjustment    {M2-M5 0.15 M6 0.10 M7 0.25}
+set route_congestion_rounds 150
+set route_setup_margin  0
+# Just under zero, so that hold repair on global routes pads only the ends that
+# fail and not the thousands that meet narrowly (ps)
+set route_hold_margin   -0.001
+# Detailed routing waits for a setup WNS within this share of the period (ps)
+set route_period        1250.0
+set route_wns_gate      0.05
+# Fill of every flavour, since each gap takes the implant of its neighbours
+set fill_cells          {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
 #------------------------------------------------------------------------------
 # One-lane trial
