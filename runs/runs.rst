@@ -17,4 +17,7 @@ top    67443d9     placement (ideal clocks)     top-place   +157.6  0    -1.1   
 tile   12a007b     routed, sign-off             tile_full   +53.7   0    +9.2    0         0    3,572.1 um2 cells   tile_first_route
 tile   12a007b     routed, sign-off             tile_full2  +52.2   0    +9.7    0         0    3,569.4 um2 cells   tile_first_route
 tile   12a007b     routed, sign-off, PASS       srt_tile    +52.2   0    +9.7    0         0    3,569.4 um2 cells   tile_first_route
+top    6c649a2     placement (26-cell tiles)    top-place   +134.0  0    +2.1    .         .    10,293 um2 cells    top_first_route
+top    6c649a2     routed, whole sign-off       mersin_srt  +101.9  0    +1.5    0         0    10,500 um2 cells    top_first_route
+top    6c649a2     routed, rebuilt, partial     top_part_2  +81.5   0    +6.6    0         0    10,560 um2 cells    top_first_route
 =====  ==========  ===========================  ==========  ======  ===  ======  ========  ===  ==================  ====================
