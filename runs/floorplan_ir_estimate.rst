@@ -7,7 +7,7 @@ through their slow view (68,724 instances, 16,389 flops) and from the tile's
 routed abstract of 26 cells a row, and a static drop estimate was run on its
 grid before placement, with the bumps as the only sources. Both come from
 ``make top-floorplan top-bumps top-ir-estimate`` (floorplan 6 s, grid 1 s,
-bump list 1 s, drop estimate 12 s, on 4 threads).
+bump list 1 s, drop estimate 9 s, on 4 threads).
 
 1. Floorplan
 ------------
@@ -106,7 +106,7 @@ with the same activity and no wires, times 1.5.
 =====================  ==========  ===============================
 load                   power (mW)  basis
 =====================  ==========  ===============================
-top logic              26.3        20.2 mW by the timer, times 1.3
+top logic              26.4        20.3 mW by the timer, times 1.3
 run buffer macros      60.0        6 x 10 mW, the specification's
 tiles                  120.0       8 x 15 mW, estimate
 =====================  ==========  ===============================
@@ -120,7 +120,7 @@ solver's voltage at every cell pin and at each tile's supply pins.
 ==========  ======================  =======  =======
 net         where                   mV       %
 ==========  ======================  =======  =======
-VDD         worst cell pin          4.83     0.69
+VDD         worst cell pin          4.74     0.68
 VSS         worst cell pin          5.16     0.74
 VSS         worst tile (u_tile_2)   5.16     0.74
 VDD_SORT    worst tile (u_tile_7)   8.17     1.17
@@ -129,27 +129,28 @@ VDD_SORT    best tile (u_tile_6)    5.43     0.78
 
 The worst VDD pin is a repair cell in the channel between tiles 5 and 6, which
 is fed on M7 alone. In the spine the worst is the macro u_bank0_lane1 at
-0.66%. The east tiles, 3 and 7, read worst on VDD_SORT, because the bump array
+0.67%. The east tiles, 3 and 7, read worst on VDD_SORT, because the bump array
 ends at them and no bump lies beyond their east side.
 
 Two variations were run on the same grid by hand: only the middle of the three
 spine rows carrying VDD (five VDD bumps in all), and the sign-off's 0.01 per um
-on M8 and M9.
+on M8 and M9. With one VDD row the VDD drop more than doubles, still under the
+share but with little left for the workload's real activity.
 
 ==================================  ========  =========  ==========
 case                                VDD %     VSS %      VDD_SORT %
 ==================================  ========  =========  ==========
-one VDD row over the spine          ONEROW_VDD      ONEROW_VSS      ONEROW_SORT
-three VDD rows (the floorplan)      0.69      0.74       1.17
-three rows, M8 and M9 at 0.01       R01_VDD      R01_VSS       R01_SORT
+one VDD row over the spine          1.62      0.74       1.17
+three VDD rows (the floorplan)      0.68      0.74       1.17
+three rows, M8 and M9 at 0.01       0.73      0.82       1.30
 ==================================  ========  =========  ==========
 
 The solver's summary for VDD reads::
 
     Net              : VDD
-    Total power      : TOTAL_POWER W
-    Worstcase IR drop: 4.83e-03 V
-    Percentage drop  : 0.69 %
+    Total power      : 8.64e-02 W
+    Worstcase IR drop: 4.74e-03 V
+    Percentage drop  : 0.68 %
 
 5. Not run
 ----------

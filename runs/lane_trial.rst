@@ -63,15 +63,17 @@ write data inputs gather. It was at 87% as built.
 The 20 um column is enough. With the full allowance of hold cells it is 40%
 used and routes globally without overflow, and its tightest gcell stays just
 under the detailed router's capacity, so the column should not be made
-narrower. The top floorplan keeps 20 um. In the routed top the lanes need far
-fewer hold cells than the allowance, because each macro's clock pin hangs on
-the leaf of a register that launches into it (run record Top first route).
+narrower. The top floorplan keeps 20 um. In the routed top the columns of
+lanes 0, 1 and 2 hold 226, 21 and 23 hold cells, far under the allowance,
+because each macro's clock comes from beside the leaf of a register that
+launches into it (run record Top first route).
 
 4. Not run
 ----------
 
-Detailed routing was not run, so the gcell at 101% is not proved routable.
-The macros have the kit's single typical view at every corner, so the hold
-figures are estimates. The trial has no scan flops, and its port budgets stand
-in for the strips that feed the column in the top. The allowance case is a
-stand-in for the top's clock tree, which is not built yet.
+The trial itself was not routed in detail. The top's own lane columns were,
+with no violation. The macros have the kit's single typical view at every
+corner, so the hold figures are estimates. The trial has no scan flops, and its
+port budgets stand in for the strips that feed the column in the top. The
+allowance case is a stand-in for a top tree that clocks the macros late, which
+the routed top does not do.

@@ -27,7 +27,7 @@ foreach {layers adjustment} $route_adjustment {
 }
 
 file delete -force $build_dir/congestion.rpt
-global_route -verbose -congestion_iterations $route_congestion_rounds -congestion_report_file $build_dir/congestion.rpt
+global_route -verbose -congestion_iterations $route_rounds -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_stage groute $build_dir/groute_before_repair.rpt
 
@@ -39,7 +39,7 @@ detailed_placement -max_displacement $max_displacement
 # The repaired design is routed again in full, since the incremental update
 # gives the nets that it moves only three passes
 file delete -force $build_dir/congestion.rpt
-global_route -verbose -congestion_iterations $route_congestion_rounds -congestion_report_file $build_dir/congestion.rpt
+global_route -verbose -congestion_iterations $route_rounds -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_stage groute $build_dir/groute_timing.rpt
 write_db $build_dir/5_groute.odb

@@ -184,7 +184,6 @@ set cts_ndr             half
 set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin    10
 set cts_hold_margin     20
-set tile_clock_gates    {u_tile_clock_gate_*.u_icg}
 
 #------------------------------------------------------------------------------
 # Routing
@@ -198,7 +197,7 @@ set route_seed          1
 # the platform's 0.25 below M6 single gcells stayed one track over where the
 # macros' pin walls and the tiles' corners cut them in part.
 set route_adjustment    {M2-M5 0.15 M6 0.10 M7 0.25}
-set route_congestion_rounds 150
+set route_rounds        150
 set route_setup_margin  0
 # Just under zero, so that hold repair on global routes pads only the ends that
 # fail and not the thousands that meet narrowly (ps)
