@@ -90,7 +90,7 @@ project's own simulations (make verify-power-off, make verify-four-state).
        2.0% for the top and 0.4% for the tile, and a dense M8 and M9 mesh over
        the macro row (sections 15.5 and 17.3).
      - floorplan drop estimate
-     - run: 0.74% on VDD with three spine rows, 1.63% with one (estimate)
+     - run: 0.68% on VDD with three spine rows, 1.62% with one (estimate)
    * - DR-8
      - A lane column of 10 um has about 504 um2 of rows between two walls of
        523 macro pins. Its registers, read mux and wrapper muxes take about
