@@ -32,16 +32,19 @@ TOP_EXTERNAL := $(TOP_NETLIST) $(TILE_LEF) $(wildcard $(TILE_LIB_SLOW) $(TILE_LI
 #                          script                           inputs beyond the common ones
 top_floorplan_script    := $(TOP_FLOW)/floorplan.tcl
 top_floorplan_inputs    := $(top_floorplan_script)          $(TOP_DESIGN)
+top_scan_script         := $(TOP_FLOW)/scan_swap.tcl
+top_scan_inputs         := $(top_scan_script)               $(TOP_BUILD)/1_floorplan.odb
 top_grid_script         := $(TOP_FLOW)/grid.tcl
 top_grid_inputs         := $(top_grid_script)               $(TOP_FLOW)/grid_cells.tcl \
-                           $(TOP_BUILD)/1_floorplan.odb
+                           $(TOP_BUILD)/1_scan.odb
 top_bumps_script        := $(TOP_FLOW)/bumps.tcl
 top_bumps_inputs        := $(top_bumps_script)              $(TOP_BUILD)/2_grid.odb
 top_ir_estimate_script  := $(TOP_FLOW)/ir_estimate.tcl
 top_ir_estimate_inputs  := $(top_ir_estimate_script)        $(TOP_BUILD)/2_grid.odb \
                            $(TOP_BUILD)/bump_points.csv $(TOP_TIMING)
 top_place_script        := $(TOP_FLOW)/place.tcl
-top_place_inputs        := $(top_place_script)              $(TOP_BUILD)/2_grid.odb $(TOP_TIMING)
+top_place_inputs        := $(top_place_script)              $(TOP_FLOW)/scan_stitch.tcl \
+                           $(TOP_BUILD)/2_grid.odb $(TOP_TIMING)
 top_lane_script         := flow/lane/trial.tcl
 top_lane_inputs         := $(top_lane_script)               $(TOP_FLOW)/grid_cells.tcl $(TOP_DESIGN)
 top_cts_script          := $(TOP_FLOW)/cts.tcl
@@ -53,6 +56,7 @@ top_route_inputs        := $(top_route_script)              $(TOP_FLOW)/report_s
 
 # What each stage leaves behind
 top_floorplan_output    := $(TOP_BUILD)/1_floorplan.odb
+top_scan_output         := $(TOP_BUILD)/1_scan.odb
 top_grid_output         := $(TOP_BUILD)/2_grid.odb
 top_bumps_output        := $(TOP_BUILD)/bump_points.csv
 top_ir_estimate_output  := $(TOP_BUILD)/ir_estimate.rpt
@@ -61,12 +65,12 @@ top_lane_output         := $(LANE_BUILD)/lane_trial.rpt
 top_cts_output          := $(TOP_BUILD)/4_cts.odb
 top_route_output        := $(TOP_BUILD)/final.odb
 
-TOP_STAGES := floorplan grid bumps ir_estimate place lane cts route
+TOP_STAGES := floorplan scan grid bumps ir_estimate place lane cts route
 
 .PHONY: top-floorplan top-ir-estimate top-place lane-trial top-bumps top-picture top-clean \
         top-cts top-route top-gds top-layout-picture top-early
 
-top-floorplan:   $(top_floorplan_output) $(top_grid_output) $(top_bumps_output)
+top-floorplan:   $(top_floorplan_output) $(top_scan_output) $(top_grid_output) $(top_bumps_output)
 top-ir-estimate: $(top_ir_estimate_output)
 top-place:       $(top_place_output)
 lane-trial:      $(top_lane_output)

@@ -245,6 +245,32 @@ set east     "right:$y_spine-$y_north"
 set_io_pin_constraint -pin_names [get_ports s_axis_*] -region $west_in
 set_io_pin_constraint -pin_names [get_ports m_axis_*] -region $west_out
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region $west_mid
+
+# The ports of the top's own chains stand in pairs, spread over the east edge
+# of the spine, so that each chain can start and end beside its ports. The
+# clk chains share the edge evenly; the two fab_clk chains stand at the
+# heights of the bus register guides, where their flops lie.
+set bus_guide_y [dict create 176 [expr {($y_spine + $y_rams) / 2}] \
+                             177 [expr {($y_rams + $ram_h + $y_north) / 2}]]
+set clk_chains  [lindex [dict get $scan_clock_chains clk] 1]
+set clk_first   [lindex [dict get $scan_clock_chains clk] 0]
+set clk_count   [expr {$clk_chains - $clk_first + 1}]
+set chain_pitch [expr {$spine_h / $clk_count}]
+dict for {clock span} $scan_clock_chains {
+    lassign $span first last
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        if {[dict exists $bus_guide_y $chain]} {
+            # Midway between two clk pairs
+            set y [expr {$y_spine + round(([dict get $bus_guide_y $chain] - $y_spine) / $chain_pitch) * $chain_pitch}]
+        } else {
+            set y [expr {$y_spine + ($chain - $clk_first + 0.5) * $chain_pitch}]
+        }
+        place_pin -pin_name "scan_in\[$chain\]"  -layer M4 -location [list $die_w [expr {$y - $scan_pin_gap / 2}]] \
+            -pin_size {0.4 0.024} -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$chain\]" -layer M4 -location [list $die_w [expr {$y + $scan_pin_gap / 2}]] \
+            -pin_size {0.4 0.024} -force_to_die_boundary
+    }
+}
 set_io_pin_constraint -pin_names [get_ports {pmu_* bist_* stat_* scan_*}] -region $east
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -min_distance 2 -min_distance_in_tracks
 

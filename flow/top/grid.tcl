@@ -5,7 +5,7 @@
 source flow/top/settings.tcl
 source flow/top/queries.tcl
 
-read_db $build_dir/1_floorplan.odb
+read_db $build_dir/1_scan.odb
 source $build_dir/floorplan.geometry
 
 set block [ord::get_db_block]

@@ -31,6 +31,9 @@ foreach {layers adjustment} $route_adjustment {
 }
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Chains by location, before the ports get their buffers
+source flow/top/scan_stitch.tcl
+
 # Every switching port gets a buffer of its own beside its pin
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement

@@ -154,6 +154,26 @@ set ir_logic_margin     1.3
 set tile_power_w        [setting_from_env TILE_POWER_W      0.015]
 
 #------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+# The tiles hold chains 0 to 127 on their own ports. The top's own flops make
+# chains 128 to 175 on clk and 176 and 177 on fab_clk.
+set scan_chain_max      350
+set scan_clock_chains   {clk {128 175} fab_clk {176 177}}
+set scan_flop_plain     {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$}
+set scan_flop_twin      SDFHx%s_ASAP7_75t_%s
+set scan_flop_pattern   {^SDFHx[0-9]_ASAP7_75t_}
+set async_flop_pattern  {^DFFASRHQNx[0-9]_ASAP7_75t_}
+# First stage of a synchronizer, which no chain may end on
+set sync_first_pattern  {_sync\.stage\\?\[0\\?\]}
+# A chain's strips run across its box, about this many flop spacings apart
+set scan_strip_spacings 2.0
+set scan_out_buffer     BUFx2_ASAP7_75t_R
+# Gap between a chain's scan_in and scan_out pins on the east edge (um)
+set scan_pin_gap        0.192
+
+#------------------------------------------------------------------------------
 # Placement
 #------------------------------------------------------------------------------
 
