@@ -218,6 +218,9 @@ set route_seed          1
 # macros' pin walls and the tiles' corners cut them in part.
 set route_adjustment    {M2-M5 0.15 M6 0.10 M7 0.25}
 set route_rounds        150
+# Gcell edges allowed one track over the held-back capacity at the end of
+# global routing, for detailed routing to settle
+set route_overflow_limit 8
 set route_setup_margin  0
 # Just under zero, so that hold repair on global routes pads only the ends that
 # fail and not the thousands that meet narrowly (ps)
