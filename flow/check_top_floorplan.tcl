@@ -15,6 +15,11 @@ set target_lanes           3
 set target_column          20.0
 set target_column_band     1.0
 
+# Scan chains of the top's own flops, by clock, and their longest
+set target_scan_chains     {clk {128 175} fab_clk {176 177}}
+set target_chain_max       350
+set target_scan_supply     VDD
+
 # Port groups and the die edge each one stands on
 set target_pin_sides {
     s_axis_*    west
@@ -372,6 +377,152 @@ foreach inst [$block getInsts] {
 }
 result keepouts/tiles [expr {$placed_cells > 0 && $intruders eq ""}] \
     "$placed_cells top cells, none inside a tile's outline[expr {$intruders eq "" ? "" : ", not: [llength $intruders] such as [lindex $intruders 0]"}]"
+
+#------------------------------------------------------------------------------
+# Scan chains of the top
+#------------------------------------------------------------------------------
+
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+        dict set scan_flops [$inst getName] 0
+    }
+}
+
+# The next element of a chain lies behind buffers and inverters alone: a scan
+# flop's SI or a scan_out port
+proc next_in_chain {net} {
+    global scan_flop_pattern
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {$nets ne ""} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out\[*} [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[regexp $scan_flop_pattern $master] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The clock port behind a clock pin, through buffers, inverters and gates
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "none"
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return "[$driver getName]"
+        }
+        if {$net eq "NULL"} {
+            return "none"
+        }
+    }
+    return "none"
+}
+
+set chain_faults {}
+set lengths {}
+dict for {clock span} $target_scan_chains {
+    lassign $span first last
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            lappend chain_faults "no net on scan_in\[$chain\]"
+            continue
+        }
+        set net    [$bterm getNet]
+        set length 0
+        set last_flop ""
+        while 1 {
+            set next [next_in_chain $net]
+            if {[llength $next] != 1} {
+                lappend chain_faults "chain $chain branches or stops after $length flops ([llength $next] successors)"
+                break
+            }
+            lassign [lindex $next 0] kind item
+            if {$kind eq "port"} {
+                if {$item ne "scan_out\[$chain\]"} {
+                    lappend chain_faults "chain $chain ends at $item"
+                }
+                break
+            }
+            set name [$item getName]
+            if {[dict get $scan_flops $name]} {
+                lappend chain_faults "chain $chain meets $name a second time"
+                break
+            }
+            dict set scan_flops $name 1
+            incr length
+            set last_flop $name
+            set flop_clock [clock_port [[$item findITerm CLK] getNet]]
+            if {$flop_clock ne $clock} {
+                lappend chain_faults "chain $chain of $clock holds $name on $flop_clock"
+            }
+            set supply [[$item findITerm VDD] getNet]
+            if {$supply eq "NULL" || [$supply getName] ne $target_scan_supply} {
+                lappend chain_faults "chain $chain holds $name off $target_scan_supply"
+            }
+            set net [[$item findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                lappend chain_faults "chain $chain stops at $name, whose QN is open"
+                break
+            }
+        }
+        if {$last_flop ne "" && [regexp $sync_first_pattern $last_flop]} {
+            lappend chain_faults "chain $chain ends on the synchronizer stage $last_flop"
+        }
+        lappend lengths $length
+    }
+}
+set unchained [llength [lmap {name used} $scan_flops {expr {$used ? [continue] : $name}}]]
+if {$unchained > 0} {
+    lappend chain_faults "$unchained scan flops on no chain"
+}
+set longest [expr {$lengths eq "" ? 0 : [tcl::mathfunc::max {*}$lengths]}]
+result chains/ports [expr {[dict size $scan_flops] > 0 && $chain_faults eq ""}] \
+    "[dict size $scan_flops] scan flops in [llength $lengths] chains, each from its scan_in to its scan_out on one clock and $target_scan_supply, none ending on a synchronizer's first stage[expr {$chain_faults eq "" ? "" : ", faults: [llength $chain_faults] such as [lrange $chain_faults 0 3]"}]"
+result chains/length [expr {$lengths ne "" && $longest <= $target_chain_max}] \
+    "longest chain $longest flops, limit $target_chain_max"
 
 #------------------------------------------------------------------------------
 # Verdict

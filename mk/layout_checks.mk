@@ -168,3 +168,12 @@ check-clock-slew:
 	        grep -h -E '^(clock slew|  over|FAIL)' $$log || echo "see $$log"; \
 	    done; done; \
 	done; exit $$status
+
+#------------------------------------------------------------------------------
+# The checks themselves, each on a planted bad input
+#------------------------------------------------------------------------------
+
+.PHONY: check-selftest
+
+check-selftest:
+	CHECK_PNR="$(LAYOUT_CHECK)" checks/selftest.sh $(BUILD) $(CHECKS_OUT)/selftest
