@@ -96,9 +96,9 @@ dict for {key ram} $rams {
         }
     }
     lassign [split $key ,] bank lane
-    set name macro_clock_${bank}_${lane}
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    # Cell and net take different names, since Verilog gives both one scope
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] macro_clock_buffer_${bank}_${lane}]
+    set net [odb::dbNet_create $block macro_clock_${bank}_${lane}]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net

@@ -96,6 +96,18 @@ check_placement
 detailed_route -output_drc $build_dir/route_drc.rpt -or_seed $route_seed -verbose 1
 global_connect
 
+# Verilog gives cells and nets one scope, so no name may stand for both
+set block [ord::get_db_block]
+set shared {}
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend shared [$net getName]
+    }
+}
+if {[llength $shared]} {
+    error "[llength $shared] names stand for a cell and a net, such as [lrange $shared 0 4]"
+}
+
 write_db      $build_dir/final.odb
 write_def     $build_dir/final.def
 write_verilog $build_dir/final.v
