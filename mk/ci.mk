@@ -4,9 +4,11 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-lock ci-function-tile ci-function-top ci-tile-flow ci-equiv ci-early ci-floorplan ci-verify
+.PHONY: ci ci-lock ci-function-tile ci-function-top ci-tile-flow ci-top-flow ci-equiv ci-early ci-floorplan \
+        ci-verify ci-scan
 
-ci: ci-lock ci-function-tile ci-function-top ci-verify ci-tile-flow ci-equiv ci-early ci-floorplan
+ci: ci-lock ci-function-tile ci-function-top ci-verify ci-tile-flow ci-top-flow ci-equiv ci-early ci-floorplan \
+    ci-scan
 	@echo "ci: every step passed"
 
 ci-lock:
@@ -26,11 +28,23 @@ ci-tile-flow: tile-place
 ci-equiv: tile-place
 	$(MAKE) equiv-tile TILE_NETLIST=$(BUILD)/srt_tile/placed.v
 
-ci-early: tile-place synth-top
+# Both levels through routing, in the order of the full build: the tile's
+# layout and timing views, the top's synthesis on them, the top's layout
+ci-top-flow: ci-tile-flow
+	$(MAKE) $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS_DIR)/srt_tile_$(corner).lib) $(TILE_VIEWS_DIR)/srt_tile.lef
+	$(MAKE) synth-top
+	$(MAKE) top-route
+
+ci-early: tile-place ci-top-flow
 	signoff run signoff/srt_tile.toml -j $(THREADS) --early $(BUILD)/srt_tile/placed.def --out $(CI_OUT)/tile_early
 	signoff run signoff/mersin_srt.toml -j $(THREADS) --early $(BUILD)/synth/mersin_srt/synth.v --out $(CI_OUT)/top_early
 
-ci-floorplan: check-floorplan-tile
+ci-floorplan: ci-top-flow
+	$(MAKE) check-floorplan-tile check-floorplan-top
+
+# A pattern through every chain of both routed netlists
+ci-scan: ci-top-flow
+	$(MAKE) verify-scan-shift
 
 # The project's own RTL simulations
 ci-verify: verify

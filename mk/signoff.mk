@@ -24,6 +24,6 @@ signoff-top: signoff-tile
 
 # The project's own checks of what the sign-off command does not judge
 signoff-checks: signoff-top
-	$(MAKE) -k check-layout check-floorplan-tile check-floorplan-top verify verify-scan-shift
+	$(MAKE) -k check-layout check-floorplan-tile check-floorplan-top verify verify-scan-shift check-selftest
 
 signoff: signoff-checks

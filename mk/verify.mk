@@ -22,8 +22,9 @@ verify-power-off:
 verify-reset-random:
 	SIM_RUN=$(SIM_RUN) SEEDS="$(RESET_SEEDS)" checks/reset_random.sh $(VERIFY_OUT)/reset_random
 
-# Shift through every chain of the stitched netlists. It is left out of
-# verify until both levels are stitched, and fails while a netlist is missing.
+# Shift through every chain of the routed netlists of both levels. It stands
+# apart from verify, whose simulations need only the RTL, and fails while a
+# netlist is missing.
 SCAN_TOP_NETLIST  ?= $(BUILD)/mersin_srt/final.v
 SCAN_TILE_NETLIST ?= $(BUILD)/srt_tile/final.v
 
