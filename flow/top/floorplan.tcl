@@ -136,11 +136,19 @@ foreach box $thin_boxes {
 #------------------------------------------------------------------------------
 
 # A region is closed to every cell outside its group, repair and clock buffers
-# too, so each guide is sized to its cells and no more.
+# too, so each guide is sized to its cells and no more. A plain flop counts
+# at the size of the scan twin that replaces it after the floorplan.
 proc cell_area {cells} {
+    set db [ord::get_db]
     set area 0.0
     foreach inst $cells {
         set master [$inst getMaster]
+        if {[regexp $::scan_flop_plain [$master getName] -> drive vt]} {
+            set twin [$db findMaster [format $::scan_flop_twin $drive $vt]]
+            if {$twin ne "NULL"} {
+                set master $twin
+            }
+        }
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     return $area
