@@ -125,5 +125,112 @@ PY
         checks/scan_shift.sh "$out/top_cut_chain.v" "$build/srt_tile/final.v" "$out/scan_shift"
 fi
 
+#------------------------------------------------------------------------------
+# Clamps, power intent, clock slew and flat timing
+#------------------------------------------------------------------------------
+
+case=tile-outputs
+if need "$build/mersin_srt/final.def" "$build/srt_tile/views/srt_tile.lef"; then
+    # The first buffer input of the DEF moves onto u_tile_0's run_valid net
+    python3 - "$build/mersin_srt/final.def" "$out/top_extra_load.def" <<'PY' > "$out/top_extra_load.txt"
+import re, sys
+source, target = sys.argv[1:]
+text = open(source).read()
+nets = text.index("\nNETS ")
+tile_pin = "( u_tile_0 run_valid )"
+at = text.index(tile_pin, nets)
+match = re.compile(r"\( (\S+) A \)").search(text, nets)
+while match and match.start() <= at <= match.end() + len(tile_pin):
+    match = re.compile(r"\( (\S+) A \)").search(text, match.end())
+load = match.group(0)
+moved = text[:match.start()] + text[match.end():]
+at = moved.index(tile_pin, nets)
+moved = moved[:at + len(tile_pin)] + " " + load + moved[at + len(tile_pin):]
+open(target, "w").write(moved)
+print("moved", load)
+PY
+    expect "a tile output with a second load" "run_valid drives 2 pins" "$out/tile_outputs.log" \
+        env CLAMP_DEF="$out/top_extra_load.def" CLAMP_TILE_LEF="$build/srt_tile/views/srt_tile.lef" \
+            $pnr checks/check_tile_outputs.tcl
+fi
+
+case=upf
+upf_netlist=$build/so/mersin_srt/layout/final.v
+if need "$upf_netlist" "$build/checks/upf/rtl_names.txt" "$build/srt_tile/views/srt_tile.lef"; then
+    { cat upf/mersin_srt.upf; echo "create_power_domain PD_PLANTED -elements {u_tile_9}"; } > "$out/planted.upf"
+    expect "a domain of a tile that does not exist" "domain PD_PLANTED: no element u_tile_9" "$out/upf.log" \
+        env UPF_FILE="$out/planted.upf" UPF_NETLIST="$upf_netlist" UPF_RTL_NAMES="$build/checks/upf/rtl_names.txt" \
+            UPF_TILE_LEF="$build/srt_tile/views/srt_tile.lef" UPF_SCRATCH="$out/upf" ${UPF_PNR:-$pnr} checks/check_upf.tcl
+fi
+
+case=clock-slew
+so=$build/so/mersin_srt
+if need "$so/layout/final.v" "$so/parasitics/SS.spef" "$build/srt_tile/views/srt_tile_slow.lib"; then
+    expect "clock pins against a limit of 1 ps" "clock pins over 1 ps" "$out/clock_slew.log" \
+        env SLEW_SDC_DIR=constraints SLEW_LEVEL=mersin_srt SLEW_MODE=func SLEW_CORNER=slow SLEW_LIMIT_PS=1 \
+            SLEW_NETLIST="$so/layout/final.v" SLEW_SPEF="$so/parasitics/SS.spef" \
+            SLEW_TILE_LEF="$build/srt_tile/views/srt_tile.lef" SLEW_TILE_LIB="$build/srt_tile/views/srt_tile_slow.lib" \
+            ${FLAT_PNR:-$pnr} checks/clock_slew.tcl
+fi
+
+case=flat-timing
+tile_so=$build/so/srt_tile
+if need "$so/layout/final.v" "$so/parasitics/SS.spef" "$tile_so/layout/final.v" "$tile_so/parasitics/SS.spef"; then
+    # The core clock cut from 1250 to 900 ps in the functional mode
+    mkdir -p "$out/sdc"
+    cp constraints/*.sdc "$out/sdc/"
+    sed -i 's/set clk_period    \[dict get {func 1250 /set clk_period    [dict get {func 900 /' "$out/sdc/mersin_srt.sdc"
+    if grep -q "func 900 " "$out/sdc/mersin_srt.sdc"; then
+        expect "flat timing with the core clock at 900 ps" "func +slow: negative slack" "$out/flat_timing.log" \
+            env FLAT_SDC_DIR="$out/sdc" FLAT_MODE=func FLAT_CORNER=slow FLAT_CLOCKS=propagated \
+                FLAT_TOP_NETLIST="$so/layout/final.v" FLAT_TILE_NETLIST="$tile_so/layout/final.v" \
+                FLAT_TOP_SPEF="$so/parasitics/SS.spef" FLAT_TILE_SPEF="$tile_so/parasitics/SS.spef" \
+                ${FLAT_PNR:-$pnr} checks/flat_timing.tcl
+    else
+        echo "MISSED  $case: the clock period could not be planted"
+        missed=$((missed + 1))
+    fi
+fi
+
+#------------------------------------------------------------------------------
+# RTL simulations of the project
+#------------------------------------------------------------------------------
+
+# A design description whose file list takes one planted copy
+planted_design() {
+    python3 - "$1" "$2" "$3" <<'PY'
+import json, sys
+original, planted, target = sys.argv[1:]
+design = json.load(open("design.json"))
+files = design["files"]
+if original not in files:
+    sys.exit("%s is not in design.json" % original)
+design["files"] = [planted if f == original else f for f in files]
+json.dump(design, open(target, "w"), indent=2)
+PY
+}
+
+case=four-state
+sed 's/stat_busy <= 1'"'"'b0;/stat_busy <= 1'"'"'bx;/' rtl/mersin_srt.v > "$out/mersin_srt_planted.v"
+if cmp -s rtl/mersin_srt.v "$out/mersin_srt_planted.v"; then
+    echo "MISSED  $case: the reset of stat_busy could not be planted"
+    missed=$((missed + 1))
+else
+    planted_design rtl/mersin_srt.v "$out/mersin_srt_planted.v" "$out/four_state_design.json"
+    expect "stat_busy reset to an unknown value" "FOUR STATE FAIL.*control output unknown" "$out/four_state.log" \
+        env DESIGN="$out/four_state_design.json" SIM_RUN="${SIM_RUN:-tools/sim.sh}" checks/four_state.sh "$out/four_state"
+fi
+
+case=power-off
+sed 's/wire pass = ~iso_en;/wire pass = 1'"'"'b1;/' rtl/srt_iso_clamp.v > "$out/srt_iso_clamp_planted.v"
+if cmp -s rtl/srt_iso_clamp.v "$out/srt_iso_clamp_planted.v"; then
+    echo "MISSED  $case: the clamp could not be planted"
+    missed=$((missed + 1))
+else
+    planted_design rtl/srt_iso_clamp.v "$out/srt_iso_clamp_planted.v" "$out/power_off_design.json"
+    expect "clamps that never close" "POWER OFF FAIL" "$out/power_off.log" \
+        env DESIGN="$out/power_off_design.json" SIM_RUN="${SIM_RUN:-tools/sim.sh}" checks/power_off.sh "$out/power_off"
+fi
+
 echo "selftest: $caught faults caught, $missed missed"
 [ $missed -eq 0 ]

@@ -176,4 +176,5 @@ check-clock-slew:
 .PHONY: check-selftest
 
 check-selftest:
-	CHECK_PNR="$(LAYOUT_CHECK)" checks/selftest.sh $(BUILD) $(CHECKS_OUT)/selftest
+	CHECK_PNR="$(LAYOUT_CHECK)" UPF_PNR="$(PNR)" FLAT_PNR="$(PNR)" SIM_RUN=$(SIM_RUN) \
+	    checks/selftest.sh $(BUILD) $(CHECKS_OUT)/selftest
