@@ -102,15 +102,24 @@ set_output_delay {*}$core_clock -min 0              $core_outputs
 #------------------------------------------------------------------------------
 # Bus interface (fab_clk)
 #------------------------------------------------------------------------------
-# Scan chains 176 and 177 shift on fab_clk
-set bus_inputs  [get_ports [list fab_in_* scan_in\[176\] scan_in\[177\]]]
-set bus_outputs [get_ports [list fab_out_* scan_out\[176\] scan_out\[177\]]]
+set bus_inputs  [get_ports fab_in_*]
+set bus_outputs [get_ports fab_out_*]
 
 set bus_clock [at_mean_arrival fab_clk]
 set_input_delay  {*}$bus_clock -max $bus_budget $bus_inputs
 set_input_delay  {*}$bus_clock -min 0           $bus_inputs
 set_output_delay {*}$bus_clock -max $bus_budget $bus_outputs
 set_output_delay {*}$bus_clock -min 0           $bus_outputs
+
+# Scan chains 176 and 177 shift on fab_clk. Their ports are test ports, not
+# the neighbour's bus, so they take the unit's own port budgets, counted
+# against fab_clk.
+set fab_scan_inputs  [get_ports {scan_in[176] scan_in[177]}]
+set fab_scan_outputs [get_ports {scan_out[176] scan_out[177]}]
+set_input_delay  {*}$bus_clock -max $input_budget  $fab_scan_inputs
+set_input_delay  {*}$bus_clock -min 0              $fab_scan_inputs
+set_output_delay {*}$bus_clock -max $output_budget $fab_scan_outputs
+set_output_delay {*}$bus_clock -min 0              $fab_scan_outputs
 
 #------------------------------------------------------------------------------
 # Asynchronous inputs

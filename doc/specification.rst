@@ -952,7 +952,9 @@ any time. Any other exception carries its reason in the constraints.
 
 Port budgets are counted from the mean clock arrival at the registers. Minimum
 external delays are 0 ps. Inputs are driven by BUFx2_ASAP7_75t_R and outputs
-are loaded with 5 fF. The budgets are listed below.
+are loaded with 5 fF. The budgets are listed below. The two fab_clk scan
+chains' ports are test ports, not the neighbour's bus, and take the unit's own
+port budgets against fab_clk.
 
 ==============================  ==============  ===================
 ports                           external delay  left inside
@@ -961,6 +963,8 @@ top inputs on clk               500 ps          712 ps
 top outputs on clk              625 ps          587 ps
 fab_in                          450 ps          520 ps
 fab_out                         450 ps          520 ps
+scan_in 176, 177 on fab_clk     500 ps          470 ps
+scan_out 176, 177 on fab_clk    625 ps          345 ps
 all top ports, shift mode       4.0 ns          5.96 ns
 tile inputs                     750 ps (60%)    462 ps
 tile outputs                    750 ps (60%)    462 ps
