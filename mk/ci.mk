@@ -33,7 +33,7 @@ ci-equiv: tile-place
 ci-top-flow: ci-tile-flow
 	$(MAKE) $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS_DIR)/srt_tile_$(corner).lib) $(TILE_VIEWS_DIR)/srt_tile.lef
 	$(MAKE) synth-top
-	$(MAKE) top-route
+	$(MAKE) top-eco
 
 ci-early: tile-place ci-top-flow
 	signoff run signoff/srt_tile.toml -j $(THREADS) --early $(BUILD)/srt_tile/placed.def --out $(CI_OUT)/tile_early

@@ -53,6 +53,9 @@ top_cts_inputs          := $(top_cts_script)                $(TOP_FLOW)/report_s
 top_route_script        := $(TOP_FLOW)/route.tcl
 top_route_inputs        := $(top_route_script)              $(TOP_FLOW)/report_stage.tcl \
                            $(TOP_BUILD)/4_cts.odb $(TOP_TIMING)
+top_eco_script          := $(TOP_FLOW)/eco.tcl
+top_eco_inputs          := $(top_eco_script)                $(TOP_FLOW)/report_stage.tcl \
+                           $(TOP_FLOW)/eco_cells.txt $(TOP_BUILD)/6_route.odb $(TOP_TIMING)
 
 # What each stage leaves behind
 top_floorplan_output    := $(TOP_BUILD)/1_floorplan.odb
@@ -63,12 +66,13 @@ top_ir_estimate_output  := $(TOP_BUILD)/ir_estimate.rpt
 top_place_output        := $(TOP_BUILD)/3_place.odb
 top_lane_output         := $(LANE_BUILD)/lane_trial.rpt
 top_cts_output          := $(TOP_BUILD)/4_cts.odb
-top_route_output        := $(TOP_BUILD)/final.odb
+top_route_output        := $(TOP_BUILD)/6_route.odb
+top_eco_output          := $(TOP_BUILD)/final.odb
 
-TOP_STAGES := floorplan scan grid bumps ir_estimate place lane cts route
+TOP_STAGES := floorplan scan grid bumps ir_estimate place lane cts route eco
 
 .PHONY: top-floorplan top-ir-estimate top-place lane-trial top-bumps top-picture top-clean \
-        top-cts top-route top-gds top-layout-picture top-early
+        top-cts top-route top-eco top-gds top-layout-picture top-early top-eco-list
 
 top-floorplan:   $(top_floorplan_output) $(top_scan_output) $(top_grid_output) $(top_bumps_output)
 top-ir-estimate: $(top_ir_estimate_output)
@@ -76,6 +80,7 @@ top-place:       $(top_place_output)
 lane-trial:      $(top_lane_output)
 top-cts:         $(top_cts_output)
 top-route:       $(top_route_output)
+top-eco:         $(top_eco_output)
 top-gds:         $(TOP_BUILD)/final.gds
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when
@@ -130,7 +135,18 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha256
 	    || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }; \
 	echo "top gds: $$(( $$(date +%s) - start )) s"
 
-$(TOP_BUILD)/final.def: $(top_route_output)
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(top_eco_output)
+
+#------------------------------------------------------------------------------
+# ECO list from a sign-off run
+#------------------------------------------------------------------------------
+# The sign-off run must have read the layout of the route stage, before any
+# ECO: make top-eco-list ECO_RUN=build/so/NAME, then commit the list.
+ECO_RUN ?= $(BUILD)/so/mersin_srt
+
+top-eco-list:
+	ECO_RUN=$(ECO_RUN) ECO_ROUTE_DEF=$(TOP_BUILD)/6_route.def ECO_OUT=$(TOP_FLOW)/eco_cells.txt \
+	    openroad -no_splash -exit $(TOP_FLOW)/eco_find.tcl
 
 #------------------------------------------------------------------------------
 # Early sign-off on the placed DEF
@@ -157,7 +173,7 @@ top-picture: $(top_grid_output)
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
 
 # Picture of the routed top, supply nets left out
-top-layout-picture: $(top_route_output)
+top-layout-picture: $(top_eco_output)
 	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=doc/top_layout.png PICTURE_WIDTH=600 TILE_LEF=$(TILE_LEF) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
 

@@ -108,9 +108,9 @@ if {[llength $shared]} {
     error "[llength $shared] names stand for a cell and a net, such as [lrange $shared 0 4]"
 }
 
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db      $build_dir/6_route.odb
+write_def     $build_dir/6_route.def
+write_verilog $build_dir/6_route.v
 
 #------------------------------------------------------------------------------
 # Timing on extracted wires

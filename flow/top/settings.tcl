@@ -228,6 +228,8 @@ set route_hold_margin   -0.001
 # Detailed routing waits for a setup WNS within this share of the period (ps)
 set route_period        1250.0
 set route_wns_gate      0.05
+# Cells that the ECO on the routed top resizes (from eco_find.tcl)
+set eco_list            [setting_from_env TOP_ECO_LIST flow/top/eco_cells.txt]
 # Fill of every flavour, since each gap takes the implant of its neighbours
 set fill_cells          {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
