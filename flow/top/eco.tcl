@@ -62,56 +62,59 @@ puts "eco: [expr {[llength $changes] / 2}] cells in $eco_list"
 # Resize, legalize, reroute
 #------------------------------------------------------------------------------
 
-remove_fillers
-global_route -start_incremental
+# With nothing to change, the routed design is the final one as it stands
+if {[llength $changes] > 0} {
+    remove_fillers
+    global_route -start_incremental
 
-set changed [dict create]
-foreach {inst master} $changes {
-    $inst swapMaster $master
-    dict set changed [$inst getName] $inst
-}
-
-# Every other cell is held, so that only the resized cells move
-set held {}
-foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && ![[$inst getMaster] isBlock]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    set changed [dict create]
+    foreach {inst master} $changes {
+        $inst swapMaster $master
+        dict set changed [$inst getName] $inst
     }
-}
-set before [dict create]
-dict for {name inst} $changed {
-    dict set before $name [$inst getLocation]
-}
-detailed_placement -max_displacement $max_displacement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
 
-set touched [dict create]
-dict for {name inst} $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    # Every other cell is held, so that only the resized cells move
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed [$inst getName]] && ![[$inst getMaster] isBlock]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
         }
     }
-    puts "eco: $name [[$inst getMaster] getName], moved from [dict get $before $name] to [$inst getLocation]"
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set before [dict create]
+    dict for {name inst} $changed {
+        dict set before $name [$inst getLocation]
     }
+    detailed_placement -max_displacement $max_displacement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched [dict create]
+    dict for {name inst} $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+        puts "eco: $name [[$inst getMaster] getName], moved from [dict get $before $name] to [$inst getLocation]"
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route -output_drc $build_dir/eco_drc.rpt -or_seed $route_seed -verbose 1
+    global_connect
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_placement
-detailed_route -output_drc $build_dir/eco_drc.rpt -or_seed $route_seed -verbose 1
-global_connect
 
 # Verilog gives cells and nets one scope, so no name may stand for both
 set shared {}
