@@ -126,7 +126,7 @@ report_clock_skew > $build_dir/cts_skew_before_repair.rpt
 report_stage tree $build_dir/cts_before_repair.rpt
 
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement

@@ -162,27 +162,6 @@ proc guide_height {cells width} {
 set y_strip_north [expr {$y_rams + $ram_h + $macro_row_halo_y}]
 set y_strip_south [expr {$y_rams - $macro_row_halo_y}]
 
-# Every tile output drives one AND clamp on VDD, which the UPF names as the
-# isolation of that output. The repairs may rebuild logic cones and would
-# merge a clamp into the logic behind it (an AND3, or a NAND2 with the
-# inversion pushed on), so the clamps are held as they are.
-set clamps 0
-dict for {number tile} $tiles {
-    foreach iterm [$tile getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                [$load getInst] setDoNotTouch 1
-                incr clamps
-            }
-        }
-    }
-}
-puts "floorplan: $clamps tile output clamps held from repair"
-
 # Tile interfaces beside the pins, less the cells that two tiles claim. Each
 # tile's clock gate joins its guide, so that the gated net to the tile's clock
 # pin stays short.

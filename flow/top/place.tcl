@@ -42,7 +42,7 @@ repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place_setup_margin
+repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
 detailed_placement -max_displacement $max_displacement
 check_placement
 

@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 report_stage groute $build_dir/groute_before_repair.rpt
 
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement -max_displacement $max_displacement
 

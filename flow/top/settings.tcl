@@ -86,7 +86,7 @@ set bus_pin_span        0.8
 # Placement guides, sized to their cells
 set guide_depth         14.0
 set guide_levels        2
-set guide_density       0.25
+set guide_density       0.35
 set guide_min_rows      4
 
 #------------------------------------------------------------------------------
