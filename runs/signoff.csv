@@ -1,4 +1,18 @@
 name,figure,value
+mersin_srt,bench_records_per_kcycle,640
+mersin_srt,cell_area_um2,12003.9
+mersin_srt,core_area_um2,122138
+mersin_srt,die_area_um2,123341
+mersin_srt,excepted_endpoints,30
+mersin_srt,exceptions,6
+mersin_srt,hold_slack_ns,0.00401
+mersin_srt,max_delays_ns,2.25
+mersin_srt,period_ns,1.25
+mersin_srt,power_mw,138.884
+mersin_srt,setup_slack_ns,0.099964
+mersin_srt,synth_cells,68710
+mersin_srt,timed_endpoints,108723
+mersin_srt,wire_length_um,1.06818e+06
 srt_tile,bench_records_per_kcycle,640
 srt_tile,cell_area_um2,3569.42
 srt_tile,core_area_um2,5983.87
