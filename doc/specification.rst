@@ -645,22 +645,22 @@ second condition from the transfers on the tile's ports.
 13. Scan
 --------
 
-After synthesis, scan flops replace all flops except those of the
-synchronizers, and the chains are stitched by location after global placement.
-A chain stays within one supply and one clock and holds at most 350 flops.
-Clock gates take scan_en on their test enable. Keeping the synchronizer flops
-out of the chains also ensures that no chain ends on the first stage of a
-synchronizer.
+After the floorplan, scan flops replace all flops except the four of the two
+reset synchronizers, which clear asynchronously and have no scan twin in the
+kit; they stay off the chains. The chains are stitched by location after
+global placement. A chain stays within one supply and one clock and holds at
+most 350 flops. Clock gates take scan_en on their test enable. The two flops
+of the sleep request's synchronizer lie on a chain, and no chain ends on the
+first stage of a synchronizer.
 
-The chains are listed below with their first estimates and the flops of the
-first synthesis. The tile's chain lengths come from its layout, and the top's
-are derived from its flop count until its chains are stitched.
+The chains are listed below with their first estimates, the flops of the
+first synthesis and the lengths of the stitched layouts.
 
 =====  =======  ======  ==============  ===============  =============
 level  clock    chains  first estimate  first synthesis  flops a chain
 =====  =======  ======  ==============  ===============  =============
 tile   clk      16      about 4,800     5,163            322 or 323
-top    clk      48      about 12,500    about 15,870     about 331
+top    clk      48      about 12,500    15,871           319 to 337
 top    fab_clk  2       514             514              257
 =====  =======  ======  ==============  ===============  =============
 
@@ -675,8 +675,8 @@ packer (about 2,200 and 2,500), the merge tree (about 2,500), the merge FIFO
 (1,440), the write stage and lane registers (about 2,400), the dealer (about
 750) and the free map (512). The first synthesis found 16,389 flops in the
 top, with the merge tree and its FIFO at about 4,300 and the packer's
-six-record queue at about 5,700. Less the 514 bus flops and the six
-synchronizer flops, about 15,870 fall to the 48 clk chains, which hold up to
+six-record queue at about 5,700. Less the 514 bus flops and the four
+reset synchronizer flops, 15,871 fall to the 48 clk chains, which hold up to
 16,800. The bus pipeline has two stages of 257 flops on fab_clk.
 
 Each tile has 16 chains on its scan ports, and the top connects them straight
@@ -692,8 +692,8 @@ index           chain
 ==============  ===================================================
 
 In the RTL, scan_out[15:0] of the tile and scan_out[177:128] of the top are
-tied to 0 until the chains are stitched. Top scan_out[127:0] come from the
-tiles through their clamps.
+tied to 0; the layouts stitch the chains and drive them. Top scan_out[127:0]
+come from the tiles through their clamps.
 
 14. Memory test
 ---------------
