@@ -139,7 +139,9 @@ scan_out 176 and 177 had paths, and the early sign-off on the placed top
 neighbour's bus budget of 450 ps, while the unit's limits give every port
 but ``fab_in_`` and ``fab_out_`` at least 500 ps in and 625 ps out. They now take
 those budgets against fab_clk. The placement was unchanged; the trees and
-repairs after it moved, which left four edges.
+repairs after it moved, which left four edges. The early run on the final
+placed DEF (layout of d39c183, 6 min) passes lock, placement, exceptions,
+constrained and sdc (SIGNOFF PARTIAL, nothing failed).
 
 **Names.** The macro clock buffers and their output nets shared the names
 ``macro_clock_B_L``. Verilog gives cells and nets one scope, so sign-off's
