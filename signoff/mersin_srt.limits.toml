@@ -2,8 +2,11 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: 18,000 top-level instances estimated, ceiling set at twice that
-cells = 36000
+# Planned size: 69,000 top-level instances, as the first full-size synthesis
+# counted them at 26 cells a row (the first estimate of 18,000 left out the
+# merge tree's and packer's record registers and the inverter behind each
+# scan flop's QN); ceiling set at twice that
+cells = 138000
 
 [limits]
 # 3% at 1.25 times peak power equals 2.4% at the peak workload (static drop is linear in current).
@@ -77,3 +80,10 @@ against = "mean"
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 640
+
+# Outline at RTL freeze: two rows of four tiles at 58% utilization, 12 um
+# channels, the spine and the edge strips (303.53 x 400.41 um), read as the
+# layout's bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 123500

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: 26,000 instances estimated per tile, ceiling set at twice that
-cells = 52000
+# Planned size: 18,500 instances a tile at 26 cells a row, as the first
+# full-size synthesis counted them (first estimate 26,000); ceiling set at
+# twice that
+cells = 37000
 
 [limits]
 # The tile's own share of the 2.4% peak-workload drop budget
@@ -25,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# ---------------------------------------------------------------- goals
+# Outline at RTL freeze: 58% utilization at an aspect of 2.5 (49.25 x 123.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6100
