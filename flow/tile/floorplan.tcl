@@ -151,7 +151,7 @@ while {![pin_track_free $clk_x]} {
 place_pin -pin_name clk -layer $pin_layer \
     -location [list $clk_x [expr {$pin_length / 2.0}]] -pin_size [list $pin_width $pin_length]
 
-place_side $pin_groups_west $pin_end_margin [expr {$clk_x - $pin_group_gap}]
+place_side $pin_groups_west $pin_west_margin [expr {$clk_x - $pin_group_gap}]
 place_side $pin_groups_east [expr {$clk_x + $pin_group_gap}] [expr {$die_width - $pin_end_margin}]
 
 set unplaced [lmap bterm [$block getBTerms] {expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}}]

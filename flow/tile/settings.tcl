@@ -77,7 +77,12 @@ set m2_tracks_per_row 6
 set pin_layer         M5
 set pin_length        0.192
 set pin_end_margin    1.0
-set pin_group_gap     1.0
+set pin_group_gap     0.5
+
+# The west pins start clear of the tile's corner, which the top's wires from
+# its west end pass on their way into the spine. Packed from 1 um at one pin
+# a track, the key pins left a gcell there one track over in global routing.
+set pin_west_margin   4.0
 
 # Groups from west to east along the edge; clk is put at the middle
 set pin_groups_west   {key_data key_slot key_valid key_close key_ready rst_n}
@@ -148,9 +153,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew    25
 
 # Repair after the tree, in ps. The hold margin covers the few ps that
-# flat timing of the whole die reads worse inside a tile.
+# flat timing of the whole die reads worse inside a tile, and the few that
+# detailed routing and fill take, so that the routed tile keeps 10 ps.
 set cts_setup_margin  15
-set hold_margin       10
+set hold_margin       15
 
 #------------------------------------------------------------------------------
 # Routing
