@@ -55,7 +55,7 @@ top_route_inputs        := $(top_route_script)              $(TOP_FLOW)/report_s
                            $(TOP_BUILD)/4_cts.odb $(TOP_TIMING)
 top_eco_script          := $(TOP_FLOW)/eco.tcl
 top_eco_inputs          := $(top_eco_script)                $(TOP_FLOW)/report_stage.tcl \
-                           $(TOP_FLOW)/eco_cells.txt $(TOP_BUILD)/6_route.odb $(TOP_TIMING)
+                           $(TOP_BUILD)/6_route.odb $(TOP_TIMING)
 
 # What each stage leaves behind
 top_floorplan_output    := $(TOP_BUILD)/1_floorplan.odb
@@ -72,7 +72,7 @@ top_eco_output          := $(TOP_BUILD)/final.odb
 TOP_STAGES := floorplan scan grid bumps ir_estimate place lane cts route eco
 
 .PHONY: top-floorplan top-ir-estimate top-place lane-trial top-bumps top-picture top-clean \
-        top-cts top-route top-eco top-gds top-layout-picture top-early top-eco-list
+        top-cts top-route top-eco top-gds top-layout-picture top-early
 
 top-floorplan:   $(top_floorplan_output) $(top_scan_output) $(top_grid_output) $(top_bumps_output)
 top-ir-estimate: $(top_ir_estimate_output)
@@ -136,17 +136,6 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha256
 	echo "top gds: $$(( $$(date +%s) - start )) s"
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(top_eco_output)
-
-#------------------------------------------------------------------------------
-# ECO list from a sign-off run
-#------------------------------------------------------------------------------
-# The sign-off run must have read the layout of the route stage, before any
-# ECO: make top-eco-list ECO_RUN=build/so/NAME, then commit the list.
-ECO_RUN ?= $(BUILD)/so/mersin_srt
-
-top-eco-list:
-	ECO_RUN=$(ECO_RUN) ECO_ROUTE_DEF=$(TOP_BUILD)/6_route.def ECO_OUT=$(TOP_FLOW)/eco_cells.txt \
-	    openroad -no_splash -exit $(TOP_FLOW)/eco_find.tcl
 
 #------------------------------------------------------------------------------
 # Early sign-off on the placed DEF

@@ -125,7 +125,7 @@ estimate_parasitics -placement
 report_clock_skew > $build_dir/cts_skew_before_repair.rpt
 report_stage tree $build_dir/cts_before_repair.rpt
 
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement -max_displacement $max_displacement

@@ -1,10 +1,8 @@
 #------------------------------------------------------------------------------
-# eco.tcl  ECO on the routed top: cells of the ECO list resized, nets rerouted
+# eco.tcl  ECO on the routed top: drivers near a limit resized
 #------------------------------------------------------------------------------
-# The list (flow/top/eco_cells.txt, from eco_find.tcl) names cells of the
-# routed design with their present master and the master that replaces it.
-# Only those cells change and may move; the nets on their pins lose their
-# wires and are routed again incrementally.
+# Only the resized cells change and may move; the nets on their pins lose
+# their wires and are routed again incrementally.
 
 source flow/top/settings.tcl
 source flow/top/queries.tcl
@@ -28,63 +26,133 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 #------------------------------------------------------------------------------
-# The list
+# Pins near their limits
 #------------------------------------------------------------------------------
 
-set changes {}
-set stream [open $eco_list]
-foreach line [split [read $stream] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-        continue
-    }
-    if {[llength $line] != 3} {
-        error "unread line in $eco_list: $line"
-    }
-    lassign $line name from to
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "$eco_list names $name, which the routed design lacks: make the list again from a sign-off run of this route"
-    }
-    if {[[$inst getMaster] getName] ne $from} {
-        error "$eco_list takes $name for $from, but it is [[$inst getMaster] getName]: make the list again"
-    }
-    set master [$db findMaster $to]
-    if {$master eq "NULL"} {
-        error "$eco_list: no master $to"
-    }
-    lappend changes $inst $master
+# The stage reads this routed database's own extraction, so its list follows
+# the route. The scan enable is constant in every mode, and the router's timer
+# gives the nets of a constant no slew where sign-off times them in full, so
+# its case is lifted here.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+unset_case_analysis [get_ports $scan_enable_port]
+
+# Drive strengths of the buffers and inverters, in order
+set drives {
+    BUF {2 3 4 5 6f 8 10 12 12f 16f 20f 24}
+    INV {1 2 3 4 5 6 8 11 12 13}
 }
-close $stream
-puts "eco: [expr {[llength $changes] / 2}] cells in $eco_list"
+
+proc upsized {master} {
+    global db drives
+    if {![regexp {^(BUF|INV)x(\d+f?)_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
+        error "no larger drive is known for $master"
+    }
+    set list [dict get $drives $kind]
+    set index [lsearch -exact $list $drive]
+    set strength [string trimright $drive f]
+    foreach candidate [lrange $list [expr {$index + 1}] end] {
+        if {[string trimright $candidate f] >= 2 * $strength} {
+            set name ${kind}x${candidate}_ASAP7_75t_$vt
+            if {[$db findMaster $name] ne "NULL"} {
+                return $name
+            }
+        }
+    }
+    error "no master of twice the drive of $master"
+}
+
+# Sign-off extracts the same wires with its own via resistances, so every
+# pin within eco_limit_margin of its limit counts. Each pin's net driver gets
+# a master of about twice its drive.
+set changes  [dict create]
+set near     0
+foreach corner $timing_corners {
+    foreach {check limit_name} {-max_slew slew -max_capacitance capacitance} {
+        set report $build_dir/eco_${corner}_$limit_name.rpt
+        report_check_types $check -corner $corner -max_count $eco_report_rows -digits 2 > $report
+        set stream [open $report]
+        set lines [split [read $stream] "\n"]
+        close $stream
+        set rows 0
+        foreach line $lines {
+            set line [string trim $line]
+            if {$line eq "" || [regexp {^max (slew|capacitance)$} $line] || [regexp {^\[INFO } $line]
+                || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line] || [regexp {^-+$} $line]} {
+                continue
+            }
+            if {![regexp {^(\S+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+) \((VIOLATED|MET)\)$} \
+                      $line -> pin_path limit value slack verdict]} {
+                error "unread line in $report: $line"
+            }
+            incr rows
+            if {$value < (1.0 - $eco_limit_margin) * $limit} {
+                continue
+            }
+            incr near
+            if {[regexp {^(.+)/([^/]+)$} $pin_path -> inst_name pin_name]} {
+                set net [[$block findInst $inst_name] findITerm $pin_name]
+                set net [$net getNet]
+            } else {
+                set net [[$block findBTerm $pin_path] getNet]
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "net [$net getName] of $pin_path has no driving cell"
+            }
+            if {![dict exists $changes [$driver getName]]} {
+                set master [[$driver getMaster] getName]
+                dict set changes [$driver getName] [list $driver [$db findMaster [upsized $master]]]
+                puts "eco: $pin_path $limit_name [format %.1f $value] of [format %.1f $limit] at $corner, driver [$driver getName] $master"
+            }
+        }
+        if {$rows == 0} {
+            error "$report lists no pin"
+        }
+    }
+}
+set_case_analysis $scan_enable_func [get_ports $scan_enable_port]
+puts "eco: $near pins within [expr {round(100 * $eco_limit_margin)}]% of a limit, [dict size $changes] drivers resized"
 
 #------------------------------------------------------------------------------
-# Resize, legalize, reroute
+# Resize, hold, legalize, reroute
 #------------------------------------------------------------------------------
 
-# With nothing to change, the routed design is the final one as it stands
-if {[llength $changes] > 0} {
+# Detailed routing takes a few ps from the hold margin that global routing
+# repaired to, so ends under eco_hold_margin on the extracted wires get hold
+# cells here. With nothing to change, the routed design is the final one as
+# it stands.
+set worst_hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+puts [format "eco: worst hold slack %.1f ps on the routed wires" $worst_hold]
+if {[dict size $changes] > 0 || $worst_hold < $eco_hold_margin} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
     remove_fillers
     global_route -start_incremental
-
-    set changed [dict create]
-    foreach {inst master} $changes {
+    dict for {name change} $changes {
+        lassign $change inst master
         $inst swapMaster $master
-        dict set changed [$inst getName] $inst
     }
+    repair_timing -hold -hold_margin $eco_hold_margin
 
-    # Every other cell is held, so that only the resized cells move
+    # New cells and cells of a new master move; every other cell is held
+    set changed [dict create]
     set held {}
     foreach inst [$block getInsts] {
-        if {![dict exists $changed [$inst getName]] && ![[$inst getMaster] isBlock]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name $inst
+        } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
-    }
-    set before [dict create]
-    dict for {name inst} $changed {
-        dict set before $name [$inst getLocation]
     }
     detailed_placement -max_displacement $max_displacement
     foreach inst $held {
@@ -99,7 +167,7 @@ if {[llength $changes] > 0} {
                 dict set touched [$net getName] $net
             }
         }
-        puts "eco: $name [[$inst getMaster] getName], moved from [dict get $before $name] to [$inst getLocation]"
+        puts "eco: $name [[$inst getMaster] getName] at [$inst getLocation]"
     }
     dict for {name net} $touched {
         set wire [$net getWire]
@@ -107,7 +175,7 @@ if {[llength $changes] > 0} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [dict size $touched] nets routed again"
+    puts "eco: [dict size $changed] cells new or resized, [dict size $touched] nets routed again"
     global_route -end_incremental
     filler_placement $fill_cells
     global_connect

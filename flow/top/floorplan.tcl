@@ -44,7 +44,10 @@ set y_rams    [snap_up [expr {$y_spine + $strip_height}] $row_h]
 set y_north   [snap_up [expr {$y_rams + $ram_h + $strip_height}] $row_h]
 set die_h     [snap_down [expr {$y_north + $tile_h + $edge_strip}] $row_h]
 set spine_h   [expr {$y_north - $y_spine}]
-set band_free [expr {$die_w - $east_end - $tiles_w}]
+# The tile rows stand at the east end, their west edge on a gcell boundary of
+# the router, so that no gcell at the west tiles' spine-facing corner is cut
+# in part by the tile
+set band_free [snap_up [expr {$die_w - $east_end - $tiles_w}] $router_gcell]
 
 #------------------------------------------------------------------------------
 # Die and rows
@@ -65,7 +68,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 set tile_boxes [dict create]
 dict for {number tile} $tiles {
     set column [expr {$number % $tiles_per_row}]
-    set x [expr {$die_w - $east_end - $tiles_w + $column * ($tile_w + $channel_width)}]
+    set x [expr {$band_free + $column * ($tile_w + $channel_width)}]
     if {$number < $tiles_per_row} {
         place_macro -macro_name [$tile getName] -location [list $x $y_north] -orientation R0
     } else {
@@ -99,6 +102,17 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 #------------------------------------------------------------------------------
 # Rows around blocks, taps, hard blockages over the tiles
 #------------------------------------------------------------------------------
+
+# The read muxes of a lane gathered under the south corners of its macros
+# beside the column, where every read wire comes down the pin wall, and
+# global routing ran one track short there. A keep-out under each such corner
+# moves them off it. It is laid before the taps, so that rows end around it.
+dict for {lane box} $column_boxes {
+    lassign $box left bottom right
+    foreach {x1 x2} [list [expr {$left - $mouth_keepout_x}] $left $right [expr {$right + $mouth_keepout_x}]] {
+        create_blockage -region [list $x1 [expr {$bottom - $mouth_keepout_y}] $x2 $bottom]
+    }
+}
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo_y
@@ -162,39 +176,48 @@ proc guide_height {cells width} {
 set y_strip_north [expr {$y_rams + $ram_h + $macro_row_halo_y}]
 set y_strip_south [expr {$y_rams - $macro_row_halo_y}]
 
-# Tile interfaces beside the pins, less the cells that two tiles claim. Each
-# tile's clock gate joins its guide, so that the gated net to the tile's clock
-# pin stays short.
+# Tile interfaces beside the pins, less the cells that two tiles claim. The
+# pins west and east of a tile's clock pin each get a guide of their own
+# (the key register under the key inputs, the clamps and merge leaf under
+# the run outputs), so that no wire to a pin runs along the strip past the
+# other side's pins. Each tile's clock gate joins the west guide, which ends
+# at the clock pin.
 set claims [dict create]
 dict for {number tile} $tiles {
-    foreach inst [tile_interface_cells $tile] {
-        dict lappend claims $inst $number
+    foreach side {west east} {
+        foreach inst [tile_interface_cells $tile $side] {
+            dict lappend claims $inst [list $number $side]
+        }
     }
     foreach iterm [[[$tile findITerm clk] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
-            dict lappend claims [$iterm getInst] $number
+            dict lappend claims [$iterm getInst] [list $number west]
         }
     }
 }
 set guide_report {}
 dict for {number box} $tile_boxes {
     lassign $box x1 y1 x2 y2
-    set cells {}
-    dict for {inst owners} $claims {
-        if {$owners eq $number} {
-            lappend cells $inst
+    set split [snap_down [iterm_x [[dict get $tiles $number] findITerm clk]] $site_w]
+    foreach {side left right} [list west $x1 $split east $split $x2] {
+        set cells {}
+        dict for {inst owners} $claims {
+            if {$owners eq [list [list $number $side]]} {
+                lappend cells $inst
+            }
         }
+        set height [expr {min([guide_height $cells [expr {$right - $left}]], $guide_depth)}]
+        if {$number < $tiles_per_row} {
+            set top    [snap_down [expr {$y1 - $tile_row_halo}] $row_h]
+            set guide  [list $left [expr {$top - $height}] $right $top]
+        } else {
+            set bottom [snap_up [expr {$y2 + $tile_row_halo}] $row_h]
+            set guide  [list $left $bottom $right [expr {$bottom + $height}]]
+        }
+        set name tile_${side}_$number
+        set count [guide_cells $name [list $guide] $cells]
+        lappend guide_report [list $name $count [cell_area $cells] $guide]
     }
-    set height [expr {min([guide_height $cells [expr {$x2 - $x1}]], $guide_depth)}]
-    if {$number < $tiles_per_row} {
-        set top    [snap_down [expr {$y1 - $tile_row_halo}] $row_h]
-        set guide  [list $x1 [expr {$top - $height}] $x2 $top]
-    } else {
-        set bottom [snap_up [expr {$y2 + $tile_row_halo}] $row_h]
-        set guide  [list $x1 $bottom $x2 [expr {$bottom + $height}]]
-    }
-    set count [guide_cells tile_interface_$number [list $guide] $cells]
-    lappend guide_report [list tile_interface_$number $count [cell_area $cells] $guide]
 }
 
 # Bus stages in a band across the middle of each strip. Each register takes

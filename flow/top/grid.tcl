@@ -117,7 +117,59 @@ define_pdn_grid -name mesh -existing
 add_pdn_connect -grid mesh -layers {M7 M8}
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
+#------------------------------------------------------------------------------
+# West tile corners clear of M5
+#------------------------------------------------------------------------------
+
+# The west end's wires into the spine turn past the spine-facing corner of
+# the west tiles, on both sides of the tile row's edge. The M5 straps there, each with a via stack down to every
+# rail, took the tracks that global routing ran short of, so a blockage keeps
+# them out of each such corner while the grid is built. The rails there are
+# fed from the straps on either side.
+set m5_layer [[ord::get_db_tech] findLayer M5]
+set cleared  {}
+foreach number $corner_clear_tiles {
+    lassign [dict get $tile_boxes $number] x1 y1 x2 y2
+    set left  [expr {$x1 - $corner_clear_west}]
+    set right [expr {$x1 + $corner_clear_east}]
+    if {$y1 > $y_spine} {
+        set box [list $left [expr {$y1 - $corner_clear_depth}] $right [expr {$y1 + $corner_clear_band}]]
+    } else {
+        set box [list $left [expr {$y2 - $corner_clear_band}] $right [expr {$y2 + $corner_clear_depth}]]
+    }
+    lappend cleared [odb::dbObstruction_create $block $m5_layer {*}[lmap value $box {dbu $value}]]
+    puts [format "grid: M5 kept out of %.2f %.2f %.2f %.2f beside u_tile_%d" {*}$box $number]
+}
+
+# M6 is the only horizontal layer over the macros, and it carries the lanes'
+# data to and from the west end across them. Every other pair of M6 straps
+# is left out over each macro, where the macro grid's M5 straps still meet
+# the pairs that stay.
+set m6_layer  [[ord::get_db_tech] findLayer M6]
+set m6_first  [expr {$core_y + $m6_pitch / 4}]
+set m6_step   [expr {$m6_pitch / 2}]
+set m6_clear  [expr {$m6_width / 2 + 0.05}]
+foreach ram [dict values [find_rams]] {
+    set box [$ram getBBox]
+    set x1 [microns [$box xMin]]
+    set x2 [microns [$box xMax]]
+    set y1 [microns [$box yMin]]
+    set y2 [microns [$box yMax]]
+    for {set index 0} {$m6_first + $index * $m6_step < $y2} {incr index} {
+        set centre [expr {$m6_first + $index * $m6_step}]
+        if {$centre < $y1 || $index % 4 < 2} {
+            continue
+        }
+        lappend cleared [odb::dbObstruction_create $block $m6_layer [dbu $x1] [dbu [expr {$centre - $m6_clear}]] \
+                             [dbu $x2] [dbu [expr {$centre + $m6_clear}]]]
+    }
+}
+
 pdngen
+
+foreach obstruction $cleared {
+    odb::dbObstruction_destroy $obstruction
+}
 
 #------------------------------------------------------------------------------
 # Checks and save

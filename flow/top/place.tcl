@@ -37,7 +37,7 @@ source flow/top/scan_stitch.tcl
 # Every switching port gets a buffer of its own beside its pin
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement -max_displacement $max_displacement

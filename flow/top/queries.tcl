@@ -90,30 +90,53 @@ proc lane_cells {macros} {
     return [lsort -unique $cells]
 }
 
-# Cells beside one tile's pins, its key register (drivers of its inputs),
-# clamps (loads of its outputs, the scan outputs' too) and merge leaf (loads
-# of the clamps)
-proc tile_interface_cells {tile} {
-    set pins_in {}
-    set pins_out {}
+proc iterm_x {iterm} {
+    set box [$iterm getBBox]
+    return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# Signal pins of a tile west or east of its clock pin, leaving out scan
+# inputs, the scan enable and the reset
+proc tile_side_iterms {tile side} {
+    set clock_x [iterm_x [$tile findITerm clk]]
+    set iterms {}
     foreach iterm [$tile getITerms] {
-        set net [$iterm getNet]
         set mterm [$iterm getMTerm]
-        if {$net eq "NULL" || [$mterm getSigType] ne "SIGNAL"} {
+        if {[$iterm getNet] eq "NULL" || [$mterm getSigType] ne "SIGNAL"} {
             continue
         }
         set name [$mterm getName]
         if {[string match scan_in* $name] || $name in {scan_en clk rst_n}} {
             continue
         }
-        if {[$mterm getIoType] eq "INPUT"} {
-            lappend pins_in [get_pins [$tile getName]/$name]
-        } else {
-            lappend pins_out [get_pins [$tile getName]/$name]
+        if {([iterm_x $iterm] < $clock_x) == ($side eq "west")} {
+            lappend iterms $iterm
         }
     }
-    set cells [db_insts [get_fanin -to $pins_in -only_cells -levels $::guide_levels]]
-    lappend cells {*}[db_insts [get_fanout -from $pins_out -only_cells -levels $::guide_levels]]
+    return $iterms
+}
+
+# Cells beside one side of a tile's pins: the key register that drives its
+# inputs, and the clamps (the scan outputs' too) and merge leaf behind its
+# outputs
+proc tile_interface_cells {tile side} {
+    set pins_in {}
+    set pins_out {}
+    foreach iterm [tile_side_iterms $tile $side] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend pins_in $pin
+        } else {
+            lappend pins_out $pin
+        }
+    }
+    set cells {}
+    if {$pins_in ne ""} {
+        lappend cells {*}[db_insts [get_fanin -to $pins_in -only_cells -levels $::guide_levels]]
+    }
+    if {$pins_out ne ""} {
+        lappend cells {*}[db_insts [get_fanout -from $pins_out -only_cells -levels $::guide_levels]]
+    }
     return [lsort -unique $cells]
 }
 
@@ -145,4 +168,15 @@ proc guide_cells {name boxes cells} {
         }
     }
     return $count
+}
+
+# The scan enable is constant in every mode, and the router's timer gives the
+# nets of a constant no slew, where sign-off times them in full. Design repair
+# runs with that case lifted, so that the enable's tree is repaired like any
+# other net.
+proc repair_design_with_scan_enable {args} {
+    set port [get_ports $::scan_enable_port]
+    unset_case_analysis $port
+    repair_design {*}$args
+    set_case_analysis $::scan_enable_func $port
 }

@@ -31,7 +31,7 @@ global_route -verbose -congestion_iterations $route_rounds -congestion_report_fi
 estimate_parasitics -global_routing
 report_stage groute $build_dir/groute_before_repair.rpt
 
-repair_design
+repair_design_with_scan_enable -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement -max_displacement $max_displacement
@@ -44,32 +44,18 @@ estimate_parasitics -global_routing
 report_stage groute $build_dir/groute_timing.rpt
 write_db $build_dir/5_groute.odb
 
-# The router passes a route with a few full gcells on to detailed routing. Its
-# congestion report lists each gcell edge whose use passes the capacity held
-# back for pin access. Detailed routing starts only where every entry is a
-# single track over that held-back capacity and there are at most
-# route_overflow_limit of them; the detailed router's violation count then
-# judges them. Any edge two or more tracks over stops the stage.
+# The router passes a route with a few full gcells on to detailed routing.
+# Its congestion report lists each gcell edge whose use passes the capacity
+# held back for pin access, and detailed routing starts only with none.
 set overflow 0
-set over_one 0
 if {[file exists $build_dir/congestion.rpt]} {
     set report [open $build_dir/congestion.rpt]
-    set text [read $report]
+    set overflow [regexp -all {violation type} [read $report]]
     close $report
-    set overflow [regexp -all {violation type} $text]
-    set entries [regexp -all -inline {congestion:(\d+)} $text]
-    if {[llength $entries] != 2 * $overflow} {
-        error "congestion.rpt: $overflow entries, but [expr {[llength $entries] / 2}] congestion figures"
-    }
-    foreach {all tracks} $entries {
-        if {$tracks > 1} {
-            incr over_one
-        }
-    }
 }
-puts "global route: $overflow gcell edges over the held-back capacity, $over_one of them by more than one track"
-if {$over_one > 0 || $overflow > $route_overflow_limit} {
-    error "global route ends with $overflow gcell edges over capacity, $over_one by more than one track (congestion.rpt), detailed routing not started"
+puts "global route: $overflow gcell edges over the held-back capacity"
+if {$overflow > 0} {
+    error "global route ends with $overflow gcell edges over capacity (congestion.rpt), detailed routing not started"
 }
 
 # Detailed routing starts only on a design that nearly meets its period

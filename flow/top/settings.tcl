@@ -56,6 +56,8 @@ set tiles_per_row       4
 set channel_width       12.0
 set edge_strip          12.0
 set east_end            4.0
+# Edge of the router's gcells, which start at the die's origin (um)
+set router_gcell        0.57
 set core_margin_sites   20
 set core_margin_rows    2
 
@@ -74,6 +76,9 @@ set macro_row_halo      1.08
 # Above and below the macro row the rows stop further off, which leaves free
 # tracks along the macros' edges for the data leaving the lane columns
 set macro_row_halo_y    2.16
+# Placement keep-out under each macro corner at a lane column's south mouth
+set mouth_keepout_x     4.0
+set mouth_keepout_y     4.32
 set tile_row_halo       0.54
 set tap_distance        25.0
 set tap_cell            TAPCELL_ASAP7_75t_R
@@ -122,6 +127,14 @@ set m9_pitch            6.0
 
 # Core straps stop this far from a tile, clear of its pins on the edge
 set tile_grid_halo      0.4
+# M5 straps stop short of the spine-facing west corner of these tiles, from
+# this far west to this far east of the corner, and from this far into the
+# spine to this far into the tile band (um)
+set corner_clear_tiles  {0 4}
+set corner_clear_west   8.0
+set corner_clear_east   6.0
+set corner_clear_depth  16.0
+set corner_clear_band   8.0
 
 # Via cuts that keep V6 and V8 spacing
 set v6_cut_pitch        0.078
@@ -172,6 +185,9 @@ set scan_strip_spacings 2.0
 set scan_out_buffer     BUFx2_ASAP7_75t_R
 # Gap between a chain's scan_in and scan_out pins on the east edge (um)
 set scan_pin_gap        0.192
+# The enable and its value in the functional constraints that the layout reads
+set scan_enable_port    scan_en
+set scan_enable_func    0
 
 #------------------------------------------------------------------------------
 # Placement
@@ -218,18 +234,21 @@ set route_seed          1
 # macros' pin walls and the tiles' corners cut them in part.
 set route_adjustment    {M2-M5 0.15 M6 0.10 M7 0.25}
 set route_rounds        150
-# Gcell edges allowed one track over the held-back capacity at the end of
-# global routing, for detailed routing to settle
-set route_overflow_limit 8
 set route_setup_margin  0
-# Just under zero, so that hold repair on global routes pads only the ends that
-# fail and not the thousands that meet narrowly (ps)
-set route_hold_margin   -0.001
+# Percent of each slew and capacitance limit kept in hand by design repair on
+# global routes, for the longer wires of detailed routing
+set route_slew_margin   15
+set route_cap_margin    10
+set route_hold_margin   10
 # Detailed routing waits for a setup WNS within this share of the period (ps)
 set route_period        1250.0
 set route_wns_gate      0.05
-# Cells that the ECO on the routed top resizes (from eco_find.tcl)
-set eco_list            [setting_from_env TOP_ECO_LIST flow/top/eco_cells.txt]
+# The ECO resizes the drivers of pins within this share of a slew or
+# capacitance limit, read from this many worst pins a corner and limit
+set eco_limit_margin    0.05
+set eco_report_rows     200
+# Hold slack that the ECO restores on the extracted wires (ps)
+set eco_hold_margin     10
 # Fill of every flavour, since each gap takes the implant of its neighbours
 set fill_cells          {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
