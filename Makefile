@@ -15,6 +15,8 @@ include mk/layout_checks.mk
 include mk/ci.mk
 include mk/verify.mk
 include mk/signoff.mk
+include mk/docs.mk
+include mk/views.mk
 
 .PHONY: all test signoff clean
 

@@ -193,6 +193,60 @@ if need "$so/layout/final.v" "$so/parasitics/SS.spef" "$tile_so/layout/final.v" 
 fi
 
 #------------------------------------------------------------------------------
+# Timing model of the top
+#------------------------------------------------------------------------------
+
+case=model
+views=$build/views
+model_lib=$views/mersin_srt/mersin_srt_func_slow.lib
+if need "$model_lib" "$views/mersin_srt/mersin_srt_func_slow.sdc" "$views/mersin_srt/mersin_srt.v" \
+        "$views/mersin_srt/mersin_srt.spef" "$views/mersin_srt/mersin_srt.lef" \
+        "$views/srt_tile/srt_tile.lef" "$views/srt_tile/srt_tile_slow.lib"; then
+    # The late clock-to-output of m_axis_tvalid, rising, made 10% longer
+    rm -f "$out/model_planted.lib"
+    python3 - "$model_lib" "$out/model_planted.lib" <<'PY' > "$out/model_planted.txt"
+import re, sys
+source, target = sys.argv[1:]
+text = open(source).read()
+start = text.find('pin("m_axis_tvalid") {')
+end = text.find("\n    pin(", start)
+if start < 0 or end < 0:
+    sys.exit("no pin m_axis_tvalid in %s" % source)
+pin = text[start:end]
+late = [group for group in re.finditer(r"timing\(\) \{.*?\n      \}", pin, re.S) if "sdf_cond" not in group.group(0)]
+if len(late) != 1:
+    sys.exit("m_axis_tvalid has %d late arcs" % len(late))
+group = late[0]
+scale = lambda match: match.group(1) + re.sub(r"[-\d.]+", lambda number: "%.2f" % (1.1 * float(number.group(0))), match.group(2))
+changed, count = re.subn(r"(cell_rise\(\w+\) \{\s*values)(\(.*?\);)", scale, group.group(0), flags=re.S)
+if count != 1:
+    sys.exit("m_axis_tvalid has %d late cell_rise tables" % count)
+pin = pin[:group.start()] + changed + pin[group.end():]
+open(target, "w").write(text[:start] + pin + text[end:])
+print("scaled the late cell_rise of m_axis_tvalid by 1.1")
+PY
+    model_check() {
+        for side in netlist model; do
+            env MODEL_SIDE=$side MODEL_MODE=func MODEL_CORNER=slow \
+                MODEL_SDC="$views/mersin_srt/mersin_srt_func_slow.sdc" MODEL_NETLIST="$views/mersin_srt/mersin_srt.v" \
+                MODEL_SPEF="$views/mersin_srt/mersin_srt.spef" MODEL_TILE_LEF="$views/srt_tile/srt_tile.lef" \
+                MODEL_TILE_LIB="$views/srt_tile/srt_tile_slow.lib" MODEL_LEF="$views/mersin_srt/mersin_srt.lef" \
+                MODEL_LIB="$out/model_planted.lib" MODEL_TABLE="$out/model.$side.tsv" \
+                ${FLAT_PNR:-$pnr} checks/check_model.tcl > "$out/model.$side.log" 2>&1
+        done
+        tclsh checks/check_model_sum.tcl "func slow" "$out/model.netlist.tsv" "$out/model.model.tsv" \
+            "${MODEL_TOLERANCE_PS:-5}"
+    }
+    if [ -s "$out/model_planted.lib" ]; then
+        expect "late clock-to-output of m_axis_tvalid 10% long" "over m_axis_tvalid setup rise" "$out/model.log" \
+            model_check
+    else
+        echo "MISSED  $case: the model could not be planted"
+        missed=$((missed + 1))
+    fi
+fi
+
+#------------------------------------------------------------------------------
 # RTL simulations of the project
 #------------------------------------------------------------------------------
 

@@ -2,9 +2,10 @@
 # signoff.mk  Both levels from the RTL to GDS, then sign-off
 #------------------------------------------------------------------------------
 
-SIGNOFF_OUT := $(BUILD)/so
+SIGNOFF_OUT  := $(BUILD)/so
+SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: signoff signoff-build signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-build signoff-tile signoff-top signoff-checks release release-tile release-top
 
 # The tile's views must exist before the top is synthesized and laid out,
 # so the build runs in this order rather than by prerequisites alone.
@@ -15,15 +16,27 @@ signoff-build:
 	$(MAKE) top-gds
 
 # One whole sign-off run at a time: the tile, whose report the top's levels
-# check reads, then the top
+# check reads, then the top. Each run writes its figures to the runs table.
 signoff-tile: signoff-build
-	signoff run signoff/srt_tile.toml -j $(THREADS) --out $(SIGNOFF_OUT)/srt_tile
+	signoff run signoff/srt_tile.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/srt_tile
 
 signoff-top: signoff-tile
-	signoff run signoff/mersin_srt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/mersin_srt
+	signoff run signoff/mersin_srt.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/mersin_srt
 
-# The project's own checks of what the sign-off command does not judge
+# The hand-off views, and the project's own checks of what the sign-off
+# command does not judge, the views' timing models among them
 signoff-checks: signoff-top
-	$(MAKE) -k check-layout check-floorplan-tile check-floorplan-top verify verify-scan-shift check-selftest
+	$(MAKE) views
+	$(MAKE) -k check-layout check-floorplan-tile check-floorplan-top check-model verify verify-scan-shift \
+	    check-selftest
 
 signoff: signoff-checks
+
+# Release bars on the signed-off build, where nothing may stand open
+release-tile:
+	signoff run signoff/srt_tile.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/srt_tile_release
+
+release-top: release-tile
+	signoff run signoff/mersin_srt.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/mersin_srt_release
+
+release: release-top
