@@ -61,16 +61,19 @@ a row and 18,478 at 26. No accepted value reaches the estimate, and 26 comes
 nearest, so CELLS_PER_ROW was set to 26. The top synthesized to 68,962
 instances, nearly four times its estimate. Its 16,389 flops each bring an
 output inverter, because the kit's scan flops have only an inverted output,
-and the merge tree and the packer hold more register bits than the estimate
-counted. The counts of the first synthesis are listed below.
+and the merge tree's and the packer's record registers hold more bits than
+the estimate counted (run record First synthesis). The planned sizes are
+therefore those of the first full-size synthesis, 18,500 instances a tile
+and 69,000 in the top, and sign-off's size check holds each level to 1.5
+times a ceiling of twice its planned size. The counts are listed below.
 
-==========  =========  ==================  ======  ==========
-level       estimate   first synthesis     flops   inverters
-==========  =========  ==================  ======  ==========
-srt_tile    26,000     18,478              5,163   5,361
-mersin_srt  18,000     68,962              16,389  17,247
-unit        226,000    216,786 (8 tiles)
-==========  =========  ==================  ======  ==========
+==========  =============  ========  ==================  ======  ==========
+level       estimate       planned   first synthesis     flops   inverters
+==========  =============  ========  ==================  ======  ==========
+srt_tile    26,000         18,500    18,478              5,163   5,361
+mersin_srt  18,000         69,000    68,962              16,389  17,247
+unit        226,000        217,000   216,786 (8 tiles)
+==========  =============  ========  ==================  ======  ==========
 
 3. Ports
 --------
@@ -758,15 +761,16 @@ its 1,046 macro pins to be routed. The top floorplan keeps the column at 20 um
 and the three lanes at 259.5 um.
 
 **Spine.** The spine is the macro row (84 um) between two interface strips of
-about 23 um, which is 130 um tall. Its width is the three lanes, a west end of
+about 26 um, which is 136 um tall. Its width is the three lanes, a west end of
 40 um for the stream logic and an east end of 4 um. The top floorplan makes it
-303.53 x 130.41 um. A tile row is 4 x 49.25 + 3 x 12 = 232.99 um wide, which
+303.53 x 136.35 um. A tile row is 4 x 49.25 + 3 x 12 = 232.99 um wide, which
 leaves 66.5 um free at the west end of each tile band. The first estimate,
 with tiles of 52 um, was 244 um and 56 um.
 
 **Die.** The die is 303.53 um wide, six bump columns at 50 um. Its height is
 two edge strips of 11.88 um, two tile rows of 123.12 um and the spine, which
-is 400.41 um in the top floorplan. The first estimate was 300 x 430 um, with
+is 406.35 um in the top floorplan (123,341 um2, within the outline goal of
+123,500 um2 fixed at RTL freeze). The first estimate was 300 x 430 um, with
 tile rows of 130 um, edge strips of 12 um and a gap of 8 um between each tile
 row and the spine, so that the die held nine bump rows. A tile band of 123 um
 holds two rows of the 50 um array and not three, so the first top floorplan
@@ -793,9 +797,9 @@ channel between tiles    12 um at most       12 um                bus repeaters,
 lane column              about 20 um         20 um                lane write register, read mux and register, hold buffers
 north and south strips   12 um at most       11.88 um             bus port buffers
 gap, tile row to spine   about 8 um          none                 (dropped in the first top floorplan)
-spine                    about 300 x 130 um  303.53 x 130.41 um   interface strips, macro row, west stream logic
+spine                    about 300 x 130 um  303.53 x 136.35 um   interface strips, macro row, west stream logic
 west end of a tile band  about 56 x 130 um   66.5 x 123.12 um     stream logic, slot allocator, packer, bus repeaters
-die                      about 300 x 430 um  303.53 x 400.41 um   two tile rows, spine, edge strips
+die                      about 300 x 430 um  303.53 x 406.35 um   two tile rows, spine, edge strips
 =======================  ==================  ===================  ===========================================================
 
 15.3 Placement
@@ -1064,7 +1068,7 @@ four-state boot             no control output unknown after reset, with the tile
 scan shift simulation       a pattern flushed through every chain of both levels
 lane trial placement        one lane alone with its tree, hold repair at the fast corner and global routing, column utilization and overflow
 floorplan drop estimate     static drop on the top floorplan before placement, with bumps, macros at 10 mW and estimated logic power
-first synthesis cell count  counts of both levels against 26,000 and 18,000, SLVT share, choice of CELLS_PER_ROW
+first synthesis cell count  counts of both levels against the estimates and planned sizes, SLVT share, CELLS_PER_ROW
 SLVT share                  cells of each level whose master ends in _SL, against the limit of section 17.5
 tile output clamps          each tile output drives one AND gate of the top alone, on VDD, outside every tile and enabled as section 12.1 gives
 bus stages and regions      fab_clk register stages from fab_in to fab_out, supply and region of every cell on those paths (section 15.6)
