@@ -1,0 +1,420 @@
+============================
+Mersin-SRT integration notes
+============================
+
+1. Block
+--------
+
+Mersin-SRT is handed to the chip as one hard block, mersin_srt, with the eight
+sort tiles (srt_tile) and the six run buffer macros (fakeram7_256x256) placed
+inside it. The block is 303.534 x 406.35 um in the top's whole sign-off run
+(build/so/mersin_srt, layout of commit fad4fec). Its 2,054 signal pins lie on
+the edges given in the Mersin-SRT specification, section 15.4. Signal routing
+stays on M1 to M7, and the power grid reaches up to M9. The ports and their
+protocols are given in the Mersin-SRT specification, section 3, and in the
+Mersin-SRT interface.
+
+Figures in these notes are design values of the specification unless a run
+is named beside them. Measured results of the static drop and of the
+power-off simulation are given in the Mersin-SRT static drop and power-off
+results.
+
+2. Supplies and bumps
+---------------------
+
+2.1 Supplies
+~~~~~~~~~~~~
+
+The block takes three supplies, listed below. VDD_SORT feeds the tiles alone
+and is switched by the chip while the unit sleeps (section 3). The die has no
+power switches and no level shifters, since both supplies are 0.7 V and share
+VSS. The currents are the power of the top's whole sign-off run at the TT
+corner divided by 0.7 V. That power is an estimate (section 10).
+
+========  =======  ================  =====  ============  =====================
+net       voltage  state             bumps  feed points   current at peak
+                                                          workload
+========  =======  ================  =====  ============  =====================
+VDD       0.7 V    always on         11     90            173 mA (121.3 mW)
+VDD_SORT  0.7 V    off while asleep  10     78            25 mA (17.6 mW)
+VSS       0 V      always on         21     168           198 mA (138.9 mW)
+========  =======  ================  =====  ============  =====================
+
+2.2 Bump array
+~~~~~~~~~~~~~~
+
+The bumps form an array of six columns and seven rows at a pitch of 50 um,
+with pads of 16 um, centred on the spine. The columns stand at x = 26.767,
+76.767, 126.767, 176.767, 226.767 and 276.767 um. The supply of each bump is
+listed below by row, from north to south and, within a row, from west to east.
+
+====  =========  ===============  =================================================
+row   y (um)     over             bumps, west to east
+====  =========  ===============  =================================================
+B6    353.175    north tile band  VDD, VSS, VDD_SORT, VSS, VDD_SORT, VSS
+B5    303.175    north tile band  VSS, VDD_SORT, VSS, VDD_SORT, VSS, VDD_SORT
+B4    253.175    spine            VDD, VSS, VDD, VSS, VDD, VSS
+B3    203.175    spine            VSS, VDD, VSS, VDD, VSS, VDD
+B2    153.175    spine            VDD, VSS, VDD, VSS, VDD, VSS
+B1    103.175    south tile band  VSS, VDD_SORT, VSS, VDD_SORT, VSS, VDD_SORT
+B0    53.175     south tile band  VDD, VSS, VDD_SORT, VSS, VDD_SORT, VSS
+====  =========  ===============  =================================================
+
+The three spine rows carry VDD and VSS, because VDD feeds the six macros and
+all top logic. The rows over the tile bands carry VDD_SORT and VSS, except the
+west column, which lies over the free west end of each band and carries VDD or
+VSS. Supply and ground alternate along each row and from row to row.
+
+2.3 Grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid of the top ends in a mesh of M8 and M9 straps, 1.6 um wide at a
+pair pitch of 6 um, over the whole die. Ground straps run unbroken. Power
+straps are cut with a gap of 2 um where the supply changes, at the edges of
+the spine and at the free west end of each tile band. The east-most M9 power
+strap stays on VDD_SORT across the spine and joins the VDD_SORT meshes of the
+two bands. Each tile is reached through M7 straps of 0.544 um at 8 um and V6
+vias to its M6 grid pins.
+
+The routed layout has neither bumps nor supply pins. Each bump feeds the M9
+straps of its own net under its pad, at three points along each strap (the pad
+centre and 4 um to either side), which gives 6 or 9 feed points a bump.
+Sign-off takes these points as ideal sources. The files that hold the array and its
+feed points are listed below.
+
+===============================  ===============================================================
+file                             content
+===============================  ===============================================================
+flow/top/bumps.csv               each bump with its name, centre, pad size and net
+flow/top/bump_points.csv         each feed point on M9 with its bump and net
+flow/top/power_sources.toml      the feed points by net, as the sign-off configuration reads them
+flow/top/bumps.tcl               the script that writes the three files above from the floorplan
+flow/top/grid.tcl                the supply nets, the M1 to M9 grid and the links to the tiles
+===============================  ===============================================================
+
+2.4 What the chip provides
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must provide the following:
+
+* bump pads at the positions and on the nets of flow/top/bumps.csv, each
+  joined to the M9 straps of its net under the pad
+* VDD and VSS, on at all times while the unit is in use
+* VDD_SORT at 0.7 V, switched as section 3 gives and stable before the
+  request falls
+* its own drop from the supply to each feed point, which the drop figures of
+  the block leave out
+
+3. Sleep and wake
+-----------------
+
+3.1 Handshake
+~~~~~~~~~~~~~
+
+The chip's power controller switches VDD_SORT through a four-phase handshake
+on pmu_sleep_req and pmu_sleep_ack. The request is asynchronous to clk and is
+taken through a two-flop synchronizer. The acknowledge comes from a register
+on clk. The events of one sleep and wake cycle are listed below in order, with
+the times that the unit keeps and those that the chip must keep. Cycles are clk
+cycles.
+
+====  ============================================  ======  ==================================================================
+step  event                                         by      time
+====  ============================================  ======  ==================================================================
+1     pmu_sleep_req rises                           chip    any time, asynchronous to clk
+2     s_axis_tready falls                           unit    after the last beat of the open job, or within 6 cycles when no job is open
+3     runs drain on m_axis                          unit    as m_axis_tready allows
+4     clamps set, then tile reset asserted, then    unit    one clk cycle apart, once the unit is drained
+      tile clocks stopped
+5     pmu_sleep_ack rises                           unit    within 16 cycles of stat_busy falling, or of the end of a running memory test
+6     VDD_SORT switched off                         chip    only while pmu_sleep_req and pmu_sleep_ack are both 1
+7     VDD_SORT on again and stable                  chip    before step 8, and the unit needs no minimum off time
+8     pmu_sleep_req falls                           chip    not before step 5
+9     tile clocks run with the tile reset asserted  unit    16 cycles
+10    clamps released, then tile reset released     unit    in successive cycles
+11    pmu_sleep_ack falls                           unit    at least 16 and at most 32 cycles after step 8
+12    s_axis_tready may rise                        unit    from the cycle after step 11
+====  ============================================  ======  ==================================================================
+
+The sequence and its states are given in the Mersin-SRT specification,
+sections 12.2 and 12.3, and the response at the ports in the Mersin-SRT
+interface, section 6. A request is never withdrawn before its acknowledge. A
+request that rises again before the acknowledge has fallen is served once the
+wake sequence has ended. The memory test can run while the unit is asleep,
+and pmu_sleep_ack then stays 1.
+
+3.2 Power-on and core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset state of the power controller is its isolated state, with the
+clamps set, the tile reset asserted and the acknowledge low. After a settle
+wait of 4 cycles it looks at the request. With the request at 0 it runs the wake
+sequence, so VDD_SORT must then already be on and stable. With the request at
+1 it goes to sleep and raises pmu_sleep_ack within 12 cycles of the end of the
+reset. A chip that brings VDD_SORT up after VDD therefore holds the request at
+1 through the core reset and drops it once VDD_SORT is stable.
+
+During a core reset and for up to 12 cycles after it, pmu_sleep_ack is 0 even
+when the unit is asleep. The chip keeps VDD_SORT off and the request high
+until the acknowledge returns.
+
+4. Resets
+---------
+
+rst_n and fab_rst_n are asserted asynchronously, and each is released
+through a two-flop reset synchronizer. All flops outside the synchronizers
+have a synchronous reset, so each clock must run while its reset is low. The
+resets and their lengths are listed below (Mersin-SRT specification, section
+4.2).
+
+==========  =========  ==========================  ===================================================
+reset       source     minimum length              after release
+==========  =========  ==========================  ===================================================
+rst_n       chip pin   4 clk cycles, clk running   s_axis_tready stays 0 for at least 20 clk cycles
+                                                   and rises within 40 (request 0, no memory test)
+fab_rst_n   chip pin   4 fab_clk cycles, fab_clk   words on fab_in at the first three fab_clk edges
+                       running                     may be dropped
+tile reset  internal   16 clk cycles, clocks       driven by the power controller in every wake
+                       running                     sequence, never by the chip
+==========  =========  ==========================  ===================================================
+
+rst_n and fab_rst_n are independent, and the order in which they end is free.
+rst_n leaves the bus running, and fab_rst_n leaves the core running.
+
+5. Clocks and port budgets
+--------------------------
+
+5.1 Clocks
+~~~~~~~~~~
+
+The block has two clocks, asynchronous to each other, with no data crossing
+between them. Shift mode runs both slowly. The clocks are listed below with
+the mean clock arrival at the registers behind the ports, which the port
+budgets of section 5.2 are counted from. The arrivals come from the top's
+whole sign-off run (layout of commit fad4fec).
+
+=======  ========  =============  ============  ==========================
+clock    period    uncertainty    mean arrival  drives
+                   setup, hold    SS, TT, FF
+=======  ========  =============  ============  ==========================
+clk      1.25 ns   38 ps, 8 ps    528, 374,     core logic of top and tiles,
+                                  287 ps        the six macros
+fab_clk  1.0 ns    30 ps, 8 ps    336, 244,     the 514 bus flops
+                                  190 ps
+shift    10 ns     38 ps, 8 ps    as above      scan shift on clk and fab_clk
+=======  ========  =============  ============  ==========================
+
+The same run reads a port skew of at most 10.4 ps on clk and 13.5 ps on
+fab_clk at SS, against 62.5 ps and 50 ps.
+
+5.2 Port budgets
+~~~~~~~~~~~~~~~~
+
+The budgets below are the external delays of each mode, counted from the mean
+clock arrival of section 5.1. Minimum external delays are 0 ps. Inputs are
+driven by BUFx2_ASAP7_75t_R and outputs are loaded with 5 fF. The modes func
+and tiles_off take the same budgets.
+
+=========================  ===================  ===================  =============
+ports                      func, tiles_off      func, tiles_off      shift
+                           input delay          output delay         in and out
+=========================  ===================  ===================  =============
+all other ports (clk)      500 ps               625 ps               4.0 ns
+fab_in, fab_out (fab_clk)  450 ps               450 ps               4.0 ns
+scan 176, 177 (fab_clk)    500 ps               625 ps               4.0 ns
+=========================  ===================  ===================  =============
+
+The ports on clk are the two streams, pmu_sleep_ack, the memory test and
+status ports, scan_en and scan chains 0 to 175.
+
+rst_n and pmu_sleep_req are bounded to 1,250 ps and fab_rst_n to 1,000 ps,
+each from the pin to the first flop of its synchronizer, with no hold check.
+The modes are set by case analysis (Mersin-SRT specification, section 4.3).
+Func holds scan_en at 0, shift holds it at 1, and tiles_off holds scan_en at
+0 and sets the clamps.
+
+6. Fabric bus
+-------------
+
+The neighbour's 256-bit bus crosses the block from the north edge to the
+south edge on fab_clk and carries no data of the unit. fab_out_valid and
+fab_out_data are fab_in_valid and fab_in_data delayed by exactly two fab_clk
+cycles. The bus has no handshake and is not affected by rst_n, by the power
+state or by the memory test. Its pins lie on M7 along the middle 80% of the
+north edge (fab_in, fab_clk, fab_rst_n) and of the south edge (fab_out).
+
+The crossing is listed below. The stage and cell counts come from
+``make check-bus`` on the layout of commit fad4fec.
+
+===================================  ================================================
+item                                 value
+===================================  ================================================
+register stages, north to south      2 (one in each interface strip), 257 flops each
+neighbour's budget                   4 fabric cycles, of which the block takes 2
+boundary cycles                      450 ps of the 1,000 ps period outside the block
+                                     at fab_in and at fab_out, 520 ps inside
+cells on the bus paths               2,848, of which 514 registers
+cells by region                      spine 1,473, edge strips 674, channels 466,
+                                     west ends of the bands 235
+supply of every bus cell             VDD, so the bus runs while the tiles are off
+===================================  ================================================
+
+The bus flops form scan chains 176 and 177. While scan_en is 1 the bus
+carries scan data and not the neighbour's words.
+
+7. Scan
+-------
+
+scan_en, scan_in[177:0] and scan_out[177:0] serve 178 chains, listed below.
+Each chain stays within one supply and one clock. The lengths are those of
+the stitched layouts (Mersin-SRT specification, section 13).
+
+==========  ==============  ========  ========  ==============  ==================
+chains      index           clock     supply    count           flops a chain
+==========  ==============  ========  ========  ==============  ==================
+tile        16t + c         clk       VDD_SORT  16 a tile, 128  322 or 323
+top         128 to 175      clk       VDD       48              319 to 337
+bus         176, 177        fab_clk   VDD       2               257
+==========  ==============  ========  ========  ==============  ==================
+
+In the index, t is the tile (0 to 7) and c its chain (0 to 15). Shift is
+timed with both clocks at 10 ns (100 MHz) and the shift budgets of section
+5.2. The longest chain takes 337 shift cycles to load. The four flops of the
+two reset synchronizers have no scan twin in the kit and lie on no chain.
+
+scan_en selects the scan input of every scan flop and is the test enable of
+every clock gate, in the top and in the tiles. It also opens the clamps of the
+tiles' scan outputs, whose enable is the inverse of the isolation enable ORed
+with scan_en. The clamps of all other tile outputs follow the isolation
+enable alone. With the tiles off, scan_out[127:0] are therefore unknown in
+shift, and the tile chains can be used only with VDD_SORT on. scan_en must be
+0 in functional use.
+
+The project has simulated shift alone, through all 178 chains of the routed
+netlists of both levels. No capture pattern has been generated or simulated,
+so capture timing and coverage are left to the chip's test flow.
+
+8. Memory test
+--------------
+
+The memory test runs March C- on the six macros at once through its own
+ports, listed below (Mersin-SRT interface, section 7).
+
+=============  ===  ==================================================================
+port           dir  function
+=============  ===  ==================================================================
+bist_start     in   start request, sampled on every clk edge
+bist_done      out  test ended, 1 until the next accepted start
+bist_fail      out  a read mismatched, valid while bist_done is 1
+stat_err_bist  out  a start was refused because the unit was busy (sticky until rst_n)
+=============  ===  ==================================================================
+
+A start is accepted when no job is open, no slot is in use, the merge path is
+empty, no test runs and no beat is taken on s_axis in the same cycle. The tiles
+may be on or off. s_axis_tready is 0 from the next cycle until the test ends,
+bist_done falls within 2 clk cycles and rises again within 3,000 clk cycles.
+The test itself takes about 2,600 cycles (Mersin-SRT specification, section
+14), and it overwrites every slot of the run buffer. The testbench's bist run
+passes on the RTL and in every gate-level run of the synthesized and the final
+netlist of the top's whole sign-off run (layout of commit fad4fec). The same
+run plants a stuck bit in the macro model, which the testbench catches (first
+in its backpressure run). Whether bist_fail then rises was not recorded.
+
+9. Hand-off views
+-----------------
+
+9.1 Views
+~~~~~~~~~
+
+``make views`` collects or writes the views of each level into
+``build/views/<level>/``, where the level is mersin_srt or srt_tile. The views
+are listed below by kind, with the mode (func, shift, tiles_off) and the
+corner (slow, typical, fast) in the names that carry them.
+
+=================  ======================================  ==============================================
+view               name pattern                            content
+=================  ======================================  ==============================================
+GDS                ``<level>.gds``                         the top merged with the tile's GDS, and no
+                                                           layout for the six macros (the kit has none)
+LEF abstract       ``<level>.lef``                         signal pins by side and layer, obstructions
+                                                           and the supply pins
+Liberty            ``srt_tile_<corner>.lib``,              timing model of the tile at each corner, and
+                   ``mersin_srt_<mode>_<corner>.lib``      of the top at each mode and corner
+Verilog netlist    ``<level>.v``, ``<level>.pg.v``         final netlist, without and with supply pins
+SPEF               ``<level>.spef``                        parasitics of the final routing
+SDC                ``<level>_<mode>_<corner>.sdc``         constraints of each mode and corner, with the
+                                                           port delays as numbers against the clock
+                                                           edges at the ports
+UPF                ``mersin_srt.upf``                      power domains, supply states and clamps
+=================  ======================================  ==============================================
+
+The SDC of the repository reads a helper of the sign-off command to count the
+budgets from the mean clock arrival. The SDC among the views holds the same
+budgets as numbers, so that a timer outside the project reads them as they
+are.
+
+9.2 Corners
+~~~~~~~~~~~
+
+Each Liberty view serves one corner of the kit, as listed below. One
+extraction serves every corner, since the kit gives one set of RC rules.
+
+========  ======  =======  =====  ========================================
+view      corner  voltage  temp.  used for
+========  ======  =======  =====  ========================================
+slow      SS      0.63 V   100 C  setup at 800 MHz and 1 GHz
+typical   TT      0.70 V   25 C   power, static drop and clock slew
+fast      FF      0.77 V   0 C    hold
+========  ======  =======  =====  ========================================
+
+All paths are timed with 5% early and late derates. The macros take 10%,
+since their single timing view stands for every corner (section 10).
+
+10. Estimates
+-------------
+
+The kit's fakeram7_256x256 has a typical view only, and no layout. The
+figures below rest on that view and are therefore estimates.
+
+================================  ===========================================================
+figure                            what is estimated
+================================  ===========================================================
+timing of paths at a macro pin    the typical view stands in at SS and FF, with a derate of 10%
+                                  in place of 5%, and the macros' 50 ps hold at all corners
+power of the top                  each macro counts with the 10 mW that the sign-off
+                                  configuration sets, added to the 2.3 mW that its typical
+                                  view gives at the workload's activity
+static drop on VDD and VSS        rests on that power, 74.1 mW of the 121.3 mW on VDD
+currents of section 2.1           rest on the same power
+DRC and LVS of the top            the macros are taken as their LEF pins
+================================  ===========================================================
+
+The power figures come from the top's whole sign-off run (layout of commit
+fad4fec). Its power is read at the TT corner from the activity of the
+testbench's workload run, without cell delays, so glitch power is left out.
+
+11. Open items
+--------------
+
+The unit is not signed off. The items below stay open or weak after the
+whole sign-off runs of both levels (Mersin-SRT README, section 3).
+
+==========================================  ==============================================================
+item                                        state
+==========================================  ==============================================================
+cell count of the top                       68,443 against a ceiling of 54,000, open in the sign-off
+hold margin at FF                           +4.0 ps in the top's sign-off (scan_in[161] into a merge
+                                            node), +1.9 ps in the flat timing check of both final
+                                            layouts (build/checks/flat)
+global routing of the top                   three gcell edges one track over the capacity held back
+                                            for pin access
+reset synchronizer flops                    four, off the scan chains
+ECO list of the top                         must be made again from a sign-off run after any new route
+mutant survivors                            four in the top that the tests cannot reach
+DRC                                         the deck ran on 255 of the top's 1,271 windows and on 36
+                                            of the tile's 65
+LVS                                         the kit has no LVS deck, so metal and vias were traced to
+                                            the cells' pins and no device was extracted
+capture of scan patterns                    neither generated nor simulated (section 7)
+run buffer macros                           typical view only, no layout (section 10)
+==========================================  ==============================================================
