@@ -114,6 +114,22 @@ dict for {lane box} $column_boxes {
     }
 }
 
+# The west end's logic north and south of the spine sends its wires into the
+# spine past the west tiles' spine-facing corners. A keep-out in the band
+# beside each such corner moves that logic off it, so that its wires cross
+# into the spine over a wider front. It stops short of the rows' end caps
+# beside the tile.
+foreach number $corner_clear_tiles {
+    lassign [dict get $tile_boxes $number] x1 y1 x2 y2
+    set right [expr {$x1 - $tile_row_halo - $corner_keepout_gap}]
+    set left  [expr {$right - $corner_keepout_x}]
+    if {$y1 > $y_spine} {
+        create_blockage -region [list $left $y1 $right [expr {$y1 + $corner_keepout_y}]]
+    } else {
+        create_blockage -region [list $left [expr {$y2 - $corner_keepout_y}] $right $y2]
+    }
+}
+
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo_y
 

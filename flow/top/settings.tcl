@@ -135,6 +135,10 @@ set corner_clear_west   8.0
 set corner_clear_east   6.0
 set corner_clear_depth  16.0
 set corner_clear_band   8.0
+# Placement keep-out in the tile band beside those corners (um)
+set corner_keepout_x    10.0
+set corner_keepout_y    10.0
+set corner_keepout_gap  1.0
 
 # Via cuts that keep V6 and V8 spacing
 set v6_cut_pitch        0.078
