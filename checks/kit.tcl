@@ -7,7 +7,8 @@ set lib_dir      $platform_dir/lib/NLDM
 set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs    [lmap flavour {R L SL} {format %s/lef/asap7sc7p5t_28_%s_1x_220121a.lef $platform_dir $flavour}]
 set ram_lef      $platform_dir/lef/fakeram7_256x256.lef
-set ram_lib      $lib_dir/fakeram7_256x256.lib
+# The layout's copy of the macro's view, which names it a macro
+set ram_lib      [expr {[info exists ::env(RAM_LIB)] ? $::env(RAM_LIB) : "build/lib/fakeram7_256x256.lib"}]
 
 set tile_pattern {^u_tile_([0-7])$}
 

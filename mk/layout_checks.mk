@@ -91,7 +91,7 @@ check-upf: $(UPF_RTL_NAMES)
 #------------------------------------------------------------------------------
 # Each mode and corner in a session of its own, as sign-off times them
 
-check-flat-timing:
+check-flat-timing: $(RAM_LIB)
 	@mkdir -p $(CHECKS_OUT)/flat
 	@status=0; \
 	for mode in $(TOP_MODES); do for corner in $(CORNERS); do \
@@ -148,7 +148,7 @@ check-ir-sum:
 # is timed with the tile's views, so the tile's own tree is measured only
 # under a limit in the tile's constraints.
 
-check-clock-slew:
+check-clock-slew: $(RAM_LIB)
 	@mkdir -p $(CHECKS_OUT)/clock_slew
 	@limits=$$(tclsh checks/clock_slew_limits.tcl $(wildcard $(SDC_DIR)/*.sdc)) || exit 1; \
 	if [ -z "$$limits" ]; then echo "no clock-path slew limit set"; exit 0; fi; \
@@ -175,6 +175,6 @@ check-clock-slew:
 
 .PHONY: check-selftest
 
-check-selftest:
+check-selftest: $(RAM_LIB)
 	CHECK_PNR="$(LAYOUT_CHECK)" UPF_PNR="$(PNR)" FLAT_PNR="$(PNR)" SIM_RUN=$(SIM_RUN) \
 	    checks/selftest.sh $(BUILD) $(CHECKS_OUT)/selftest

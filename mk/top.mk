@@ -14,15 +14,23 @@ TILE_LIB_FAST   ?= $(TILE_VIEWS)/srt_tile_fast.lib
 
 TOP_HOOKS       ?= tools/top_layout_hooks.tcl
 
+# The router's timer takes a cell for a macro only where its Liberty says so,
+# which the kit's view of the run buffer macro does not. Its timer then counts
+# the macros' clock pins among the registers from whose mean clock arrival
+# the port budgets count, and picks another reference register than sign-off
+# does. The layout and the project's checks read a copy that names the macro.
+RAM_LIB_KIT     := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+RAM_LIB         := $(BUILD)/lib/fakeram7_256x256.lib
+
 TOP_ENV := TOP_BUILD_DIR=$(TOP_BUILD) LANE_BUILD_DIR=$(LANE_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
            TOP_SDC=$(TOP_LAYOUT_SDC) TILE_LEF=$(TILE_LEF) \
            TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
-           TOP_LAYOUT_HOOKS=$(TOP_HOOKS)
+           TOP_LAYOUT_HOOKS=$(TOP_HOOKS) RAM_LIB=$(RAM_LIB)
 
 # The netlist and the tile's views come from other parts of the build. They
 # are checksummed with each stage but never remade from here.
 TOP_COMMON   := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/queries.tcl $(TOP_HOOKS)
-TOP_TIMING   := $(TOP_FLOW)/libraries.tcl constraints/mersin_srt.sdc $(TOP_LAYOUT_SDC)
+TOP_TIMING   := $(TOP_FLOW)/libraries.tcl constraints/mersin_srt.sdc $(TOP_LAYOUT_SDC) $(RAM_LIB)
 TOP_DESIGN   := $(TOP_FLOW)/read_design.tcl $(TOP_TIMING)
 TOP_EXTERNAL := $(TOP_NETLIST) $(TILE_LEF) $(wildcard $(TILE_LIB_SLOW) $(TILE_LIB_FAST))
 
@@ -107,6 +115,12 @@ endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
 .PRECIOUS: $(TOP_BUILD)/%.odb $(TOP_BUILD)/%.def $(TOP_BUILD)/stamps/%.sha256
+
+$(RAM_LIB): $(RAM_LIB_KIT)
+	@mkdir -p $(@D)
+	sed '0,/^cell(fakeram7_256x256) {$$/s//&\n    is_macro_cell : true;/' $< > $@.new
+	@grep -q 'is_macro_cell : true;' $@.new || { echo "no cell(fakeram7_256x256) in $<"; exit 1; }
+	@mv $@.new $@
 
 #------------------------------------------------------------------------------
 # GDS of the routed top

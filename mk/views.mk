@@ -234,7 +234,7 @@ MODEL_OUT          := $(VIEWS_OUT)/check
 # The self-test plants its bad model against the same tolerance
 export MODEL_TOLERANCE_PS
 
-check-model:
+check-model: $(RAM_LIB)
 	@mkdir -p $(MODEL_OUT)
 	@status=0; \
 	for mode in $(TOP_VIEW_MODES); do for corner in $(VIEW_CORNERS); do \

@@ -45,7 +45,7 @@ set drives {
 proc upsized {master} {
     global db drives
     if {![regexp {^(BUF|INV)x(\d+f?)_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
-        error "no larger drive is known for $master"
+        return ""
     }
     set list [dict get $drives $kind]
     set index [lsearch -exact $list $drive]
@@ -104,10 +104,19 @@ foreach corner $timing_corners {
             if {$driver eq ""} {
                 error "net [$net getName] of $pin_path has no driving cell"
             }
-            if {![dict exists $changes [$driver getName]]} {
-                set master [[$driver getMaster] getName]
-                dict set changes [$driver getName] [list $driver [$db findMaster [upsized $master]]]
-                puts "eco: $pin_path $limit_name [format %.1f $value] of [format %.1f $limit] at $corner, driver [$driver getName] $master"
+            set master [[$driver getMaster] getName]
+            set larger [upsized $master]
+            set reading "$pin_path $limit_name [format %.1f $value] of [format %.1f $limit] at $corner"
+            if {$larger eq ""} {
+                # A delay cell from hold repair has no stronger twin, and may
+                # only stand within the margin
+                if {$value > $limit} {
+                    error "eco: $reading, driver [$driver getName] $master has no larger drive"
+                }
+                puts "eco: $reading, driver [$driver getName] $master kept, no larger drive"
+            } elseif {![dict exists $changes [$driver getName]]} {
+                dict set changes [$driver getName] [list $driver [$db findMaster $larger]]
+                puts "eco: $reading, driver [$driver getName] $master"
             }
         }
         if {$rows == 0} {

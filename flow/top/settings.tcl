@@ -39,7 +39,8 @@ set cell_lefs           [list \
                             $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                             $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set ram_lef             $platform_dir/lef/fakeram7_256x256.lef
-set ram_lib             $lib_dir/fakeram7_256x256.lib
+# A copy of the kit's view that names the macro a macro (make's RAM_LIB)
+set ram_lib             [setting_from_env RAM_LIB build/lib/fakeram7_256x256.lib]
 set ram_master          fakeram7_256x256
 set tile_master         srt_tile
 
