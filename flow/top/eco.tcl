@@ -1,8 +1,8 @@
 #------------------------------------------------------------------------------
-# eco.tcl  ECO on the routed top: drivers near a limit resized
+# eco.tcl  ECO on the routed top: limits and hold on extracted wires
 #------------------------------------------------------------------------------
-# Only the resized cells change and may move; the nets on their pins lose
-# their wires and are routed again incrementally.
+# Only new and resized cells move; the nets on their pins lose their wires and
+# are routed again incrementally.
 
 source flow/top/settings.tcl
 source flow/top/queries.tcl
@@ -22,7 +22,6 @@ foreach {layers adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 
 #------------------------------------------------------------------------------
@@ -36,36 +35,9 @@ set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 unset_case_analysis [get_ports $scan_enable_port]
 
-# Drive strengths of the buffers and inverters, in order
-set drives {
-    BUF {2 3 4 5 6f 8 10 12 12f 16f 20f 24}
-    INV {1 2 3 4 5 6 8 11 12 13}
-}
-
-proc upsized {master} {
-    global db drives
-    if {![regexp {^(BUF|INV)x(\d+f?)_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
-        return ""
-    }
-    set list [dict get $drives $kind]
-    set index [lsearch -exact $list $drive]
-    set strength [string trimright $drive f]
-    foreach candidate [lrange $list [expr {$index + 1}] end] {
-        if {[string trimright $candidate f] >= 2 * $strength} {
-            set name ${kind}x${candidate}_ASAP7_75t_$vt
-            if {[$db findMaster $name] ne "NULL"} {
-                return $name
-            }
-        }
-    }
-    error "no master of twice the drive of $master"
-}
-
 # Sign-off extracts the same wires with its own via resistances, so every
-# pin within eco_limit_margin of its limit counts. Each pin's net driver gets
-# a master of about twice its drive.
-set changes  [dict create]
-set near     0
+# pin within eco_limit_margin of its limit counts
+set near 0
 foreach corner $timing_corners {
     foreach {check limit_name} {-max_slew slew -max_capacitance capacitance} {
         set report $build_dir/eco_${corner}_$limit_name.rpt
@@ -85,38 +57,9 @@ foreach corner $timing_corners {
                 error "unread line in $report: $line"
             }
             incr rows
-            if {$value < (1.0 - $eco_limit_margin) * $limit} {
-                continue
-            }
-            incr near
-            if {[regexp {^(.+)/([^/]+)$} $pin_path -> inst_name pin_name]} {
-                set net [[$block findInst $inst_name] findITerm $pin_name]
-                set net [$net getNet]
-            } else {
-                set net [[$block findBTerm $pin_path] getNet]
-            }
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq ""} {
-                error "net [$net getName] of $pin_path has no driving cell"
-            }
-            set master [[$driver getMaster] getName]
-            set larger [upsized $master]
-            set reading "$pin_path $limit_name [format %.1f $value] of [format %.1f $limit] at $corner"
-            if {$larger eq ""} {
-                # A delay cell from hold repair has no stronger twin, and may
-                # only stand within the margin
-                if {$value > $limit} {
-                    error "eco: $reading, driver [$driver getName] $master has no larger drive"
-                }
-                puts "eco: $reading, driver [$driver getName] $master kept, no larger drive"
-            } elseif {![dict exists $changes [$driver getName]]} {
-                dict set changes [$driver getName] [list $driver [$db findMaster $larger]]
-                puts "eco: $reading, driver [$driver getName] $master"
+            if {$value >= (1.0 - $eco_limit_margin) * $limit} {
+                incr near
+                puts "eco: $pin_path $limit_name [format %.1f $value] of [format %.1f $limit] at $corner"
             }
         }
         if {$rows == 0} {
@@ -125,7 +68,7 @@ foreach corner $timing_corners {
     }
 }
 set_case_analysis $scan_enable_func [get_ports $scan_enable_port]
-puts "eco: $near pins within [expr {round(100 * $eco_limit_margin)}]% of a limit, [dict size $changes] drivers resized"
+puts "eco: $near pins within [expr {round(100 * $eco_limit_margin)}]% of a slew or capacitance limit"
 
 #------------------------------------------------------------------------------
 # Resize, hold, legalize, reroute
@@ -133,35 +76,41 @@ puts "eco: $near pins within [expr {round(100 * $eco_limit_margin)}]% of a limit
 
 # Detailed routing takes a few ps from the hold margin that global routing
 # repaired to, so ends under eco_hold_margin on the extracted wires get hold
-# cells here. With nothing to change, the routed design is the final one as
-# it stands.
+# cells here, and drivers near a limit are resized or buffered by design
+# repair with the same margin. With nothing to change, the routed design is
+# the final one as it stands.
 set worst_hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 puts [format "eco: worst hold slack %.1f ps on the routed wires" $worst_hold]
-if {[dict size $changes] > 0 || $worst_hold < $eco_hold_margin} {
+if {$near > 0 || $worst_hold < $eco_hold_margin} {
+    remove_fillers
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    remove_fillers
     global_route -start_incremental
-    dict for {name change} $changes {
-        lassign $change inst master
-        $inst swapMaster $master
-    }
+    set margin [expr {round(100 * $eco_limit_margin)}]
+    repair_design_with_scan_enable -slew_margin $margin -cap_margin $margin
     repair_timing -hold -hold_margin $eco_hold_margin
 
     # New cells and cells of a new master move; every other cell is held
     set changed [dict create]
     set held {}
+    set kept 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
+        if {[dict exists $masters $name]} {
+            incr kept
+        }
         if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
             dict set changed $name $inst
         } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
+    }
+    if {$kept != [dict size $masters]} {
+        error "eco: repair removed [expr {[dict size $masters] - $kept}] cells, whose nets this stage does not route again"
     }
     detailed_placement -max_displacement $max_displacement
     foreach inst $held {
