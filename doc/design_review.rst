@@ -119,7 +119,9 @@ project's own simulations (make verify-power-off, make verify-four-state).
        no write is expected to wait, and a wait sets stat_err_wait (section
        7).
      - test=backpressure
-     - fixed, test passes, peak 447 slots and no wait
+     - fixed, test passes, peak 447 slots and no wait in random traffic;
+       the run's bank overflow part fills bank 1 on purpose, and its writes
+       wait and set stat_err_wait as section 7 gives
    * - DR-11
      - The sign-off size bar allows 1.5 times a cell count that is set at
        twice the estimate, and a tile of 78,000 cells would pass. The top's

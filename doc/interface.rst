@@ -251,7 +251,7 @@ Where two requests meet on one resource, the outcome is as listed below.
 =======================================  ==========================================================================
 case                                     outcome
 =======================================  ==========================================================================
-read and write on one bank               The read wins and the write goes to the other bank. A write waits only when the bank it may use has no free slot. The wait stalls s_axis for that cycle and sets stat_err_wait. No record is lost or reordered, and no workload is expected to cause a wait.
+read and write on one bank               The read wins and the write goes to the other bank. A write waits only when the bank it may use has no free slot. The wait stalls s_axis for that cycle and sets stat_err_wait. No record is lost or reordered. Random keys cause no wait, but a key order that reads one bank for a whole run while input goes on can fill the other bank.
 equal keys on one tile                   The new key leaves after the equal keys already stored (section 4.3).
 equal keys on different tiles            The record of the lower tile leaves first (section 4.3).
 equal keys in different runs             Each run leaves as a separate packet, in arrival order.

@@ -381,8 +381,12 @@ total                                                          about 492
 At least about 20 slots therefore stay free. The testbench's backpressure run
 measured a peak of 436 slots in use, which leaves 76 free. Writes go to the
 emptier bank whenever there is no read, so the slots in use stay close to
-evenly split, about 246 a bank at the bound. A run therefore does not fill a
-256-slot bank, and no write is expected to wait.
+evenly split, about 246 a bank at the bound, and a run of random keys does not
+fill a 256-slot bank. A key order that sends one bank's records out for many
+reads in a row, while input goes on at the full rate, can still fill the
+other bank: the testbench's bank overflow part of the backpressure run reads
+bank 0 for 208 records in a row and fills bank 1. A write then waits, stalls
+the input for that cycle and sets stat_err_wait, and no record is lost.
 
 8. Sort tile
 ------------
@@ -1040,7 +1044,7 @@ workload      full-rate random keys, m_axis_tready at 1, 11 full runs, throughpu
 ties_jobs     equal keys within and across tiles, jobs of 1, 3, 4, 7, 8, 100, 196, 200, 212 and 216 records back to back, first record of each run on tile 0
 partial       jobs of 120, 150 and 164 bytes each followed by a normal job, a configuration beat inside a job, 208 records and a 20-byte remainder
 config        counts 8, 4, 8 after a job end and in mid-stream, counts 0 and 9, a configuration beat as the first beat after reset and after a finished job
-backpressure  m_axis_tready low for 2,000 cycles and in random patterns, peak of stat_slots_used, any write wait
+backpressure  m_axis_tready low for 2,000 cycles and in random patterns, peak of stat_slots_used, a bank overflow in which writes wait
 resets        each reset alone in mid-traffic at its minimum length, an access in the first cycle after it ends, both resets together, random start states, rst_n in each cycle of a request crossing its synchronizer
 sleep         sleep requests in mid-record, in mid-run, on the last beat of a job and beside a configuration beat, rst_n at minimum length while asleep and in each step of sleep and wake, a request during a memory test
 bist          a test on an idle unit that passes, a start in mid-job that is refused and flagged, a planted stuck bit that fails, a test while asleep

@@ -41,7 +41,7 @@ module srt_tb;
   localparam int KEY_EXTREMES   = 7;
   localparam int KEY_MODES      = 8;
 
-  // Ordered by arrival parity, never drawn by the random run
+  // Ordered by arrival parity, then by arrival. Never drawn by the random run.
   localparam int KEY_EVEN_FIRST = 8;
   localparam int KEY_ODD_FIRST  = 9;
 
@@ -238,6 +238,7 @@ module srt_tb;
   int  bist_running_edges;
   bit  bist_start_accepted;
   bit  err_bist_expected;
+  bit  err_wait_expected;
   int  bist_tests_done;
 
   int  slots_peak;
@@ -491,7 +492,7 @@ module srt_tb;
         fail("stat_err_count set, but no illegal tile count was sent");
       if (stat_err_bist && !err_bist_expected)
         fail("stat_err_bist set, but no memory test start was refused");
-      if (stat_err_wait)
+      if (stat_err_wait && !err_wait_expected)
         fail("stat_err_wait set: a payload write waited for a free slot");
       for (int f = 0; f < 4; f++)
         if (flags_previous[f] && !flags_now[f])
@@ -703,7 +704,7 @@ module srt_tb;
         key = {48'hFFFF_FFFF_FFFF, ~32'(record_serial)};
       end
       KEY_EVEN_FIRST, KEY_ODD_FIRST: begin
-        key = record[79:0];
+        key = {48'h0, 32'(record_serial)};
         key[79:72] = ((record_serial - job_first_serial) % 2 == (key_mode == KEY_EVEN_FIRST ? 0 : 1)) ? 8'h00 : 8'hFF;
       end
       default: begin
@@ -845,8 +846,8 @@ module srt_tb;
       fail($sformatf("%s: stat_err_count %0b, expected %0b", label, stat_err_count, model.err_count));
     if (stat_err_bist != err_bist_expected)
       fail($sformatf("%s: stat_err_bist %0b, expected %0b", label, stat_err_bist, err_bist_expected));
-    if (stat_err_wait)
-      fail($sformatf("%s: stat_err_wait set", label));
+    if (stat_err_wait != err_wait_expected)
+      fail($sformatf("%s: stat_err_wait %0b, expected %0b", label, stat_err_wait, err_wait_expected));
   endfunction
 
   function void clear_core_state();
@@ -859,6 +860,7 @@ module srt_tb;
     bist_running_tb     = 1'b0;
     bist_start_accepted = 1'b0;
     err_bist_expected   = 1'b0;
+    err_wait_expected   = 1'b0;
     ack_drain_deadline  = -1;
   endfunction
 
@@ -1252,19 +1254,31 @@ module srt_tb;
       wait_idle("last beat held");
     end
 
-    // Bank pressure. With the output held, writes alternate the banks, so
-    // the parity orders make the first full run leave one bank's records
-    // first and the next run the other bank's. The writes that resume during
-    // the second stretch are forced away from the bank being read, which
-    // fills that bank to within a few slots of its 256.
-    ready_mode = READY_LOW;
+    // Bank overflow, from a reset so that every write lands as planned.
+    // With the output held, writes alternate the banks from bank 0, and the
+    // 11 records ahead put the even records of both full runs in bank 1. The
+    // output then reads bank 0 through 208 records, the odd half of each run,
+    // and the last job, held back until the even half of the first run has
+    // left, is written to bank 1 in the cycles of those reads. Bank 1 still
+    // holds the even half of the second run, so it runs out of slots and a
+    // write must wait.
+    pulse_core_reset(RESET_CYCLES_MIN, 1'b0);
+    wait_ready(WAKE_LIMIT, "bank overflow");
+    err_wait_expected = 1'b1;
+    ready_mode        = READY_LOW;
     send_job(11, KEY_RANDOM);
     send_job(FULL_RUN, KEY_EVEN_FIRST);
     send_job(FULL_RUN, KEY_ODD_FIRST);
+    while (input_queue.size() != 0 || s_axis_tvalid)
+      @(posedge clk);
+    input_hold = 1'b1;
     send_job(FULL_RUN, KEY_RANDOM);
-    wait_cycles(1500);
+    wait_cycles(100);
     ready_mode = READY_ALWAYS;
-    wait_idle("bank pressure");
+    while (records_output < 11 + FULL_RUN / 2)
+      @(posedge clk);
+    input_hold = 1'b0;
+    wait_idle("bank overflow");
     $display("backpressure: slots_used peak %0d over the run", slots_peak);
   endtask
 
@@ -1554,6 +1568,7 @@ module srt_tb;
     bist_running_edges = 0;
     bist_start_accepted = 1'b0;
     err_bist_expected  = 1'b0;
+    err_wait_expected  = 1'b0;
     bist_tests_done    = 0;
     slots_peak         = 0;
     slots_nonzero_edges = 0;
