@@ -32,3 +32,21 @@ SCAN_TILE_NETLIST ?= $(BUILD)/srt_tile/final.v
 
 verify-scan-shift:
 	SIM_RUN=$(SIM_RUN) checks/scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(VERIFY_OUT)/scan_shift
+
+#------------------------------------------------------------------------------
+# Proofs that three surviving mutants are equivalent
+#------------------------------------------------------------------------------
+# Each script passes its proofs and fails its weakened controls (run record
+# Mutants). They run outside CI.
+
+MUTANT_PROOFS := root_empty merge_flow pack_next
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@for proof in $(MUTANT_PROOFS); do \
+	    rm -rf $(BUILD)/formal/$$proof; mkdir -p $(BUILD)/formal; \
+	    sby --prefix $(BUILD)/formal/$$proof -f tests/formal/$$proof.sby > $(BUILD)/formal/$$proof.log 2>&1 \
+	        || { tail -20 $(BUILD)/formal/$$proof.log; echo "mutant-proofs: $$proof failed"; exit 1; }; \
+	    echo "mutant-proofs: $$proof passes"; \
+	done

@@ -92,6 +92,9 @@ if {$near > 0 || $worst_hold < $eco_hold_margin} {
     set margin [expr {round(100 * $eco_limit_margin)}]
     repair_design_with_scan_enable -slew_margin $margin -cap_margin $margin
     repair_timing -hold -hold_margin $eco_hold_margin
+    # Hold repair may size a driver down to a delay cell, so design repair
+    # runs once more behind it
+    repair_design_with_scan_enable -slew_margin $margin -cap_margin $margin
 
     # New cells and cells of a new master move; every other cell is held
     set changed [dict create]
@@ -163,4 +166,9 @@ write_verilog $build_dir/final.v
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage eco $build_dir/eco_timing.rpt
+
+# Worst slews and loads after the ECO, with the scan enable's case lifted
+unset_case_analysis [get_ports $scan_enable_port]
+report_check_types -max_slew -max_capacitance -max_count 5 -digits 2 > $build_dir/eco_limits.rpt
+set_case_analysis $scan_enable_func [get_ports $scan_enable_port]
 report_clock_skew > $build_dir/eco_skew.rpt

@@ -34,6 +34,9 @@ report_stage groute $build_dir/groute_before_repair.rpt
 repair_design_with_scan_enable -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin
+# Hold repair may size a driver down to a delay cell, whose slew on a long
+# wire then passes the limit, so design repair runs once more behind it
+repair_design_with_scan_enable -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement -max_displacement $max_displacement
 
 # The repaired design is routed again in full, since the incremental update
