@@ -120,6 +120,7 @@ foreach line $macro_report {
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_propagated_clock [all_clocks]
+hold_tile_output_nets
 estimate_parasitics -placement
 
 report_clock_skew > $build_dir/cts_skew_before_repair.rpt

@@ -180,3 +180,20 @@ proc repair_design_with_scan_enable {args} {
     repair_design {*}$args
     set_case_analysis $::scan_enable_func $port
 }
+
+# The nets from the tiles' outputs to their clamps keep no other cell: one on
+# VDD ahead of a clamp would take the unknown level of a tile that is off.
+# Repair after the tree would otherwise put hold cells there.
+proc hold_tile_output_nets {} {
+    set count 0
+    dict for {number tile} [find_tiles] {
+        foreach iterm [$tile getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && ![$net isSpecial]} {
+                $net setDoNotTouch 1
+                incr count
+            }
+        }
+    }
+    puts "tile outputs: $count nets to the clamps held as they are"
+}

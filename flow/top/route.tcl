@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+hold_tile_output_nets
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_thread_count $route_threads
