@@ -16,13 +16,12 @@ signoff-build:
 	$(MAKE) top-gds
 
 # One whole sign-off run at a time: the tile, whose report the top's levels
-# check reads, then the top. Each run writes its figures to the runs table
-# and applies the release bars, under which nothing may stand open.
+# check reads, then the top. Each run writes its figures to the runs table.
 signoff-tile: signoff-build
-	signoff run signoff/srt_tile.toml -j $(SIGNOFF_JOBS) --record --release --out $(SIGNOFF_OUT)/srt_tile
+	signoff run signoff/srt_tile.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/srt_tile
 
 signoff-top: signoff-tile
-	signoff run signoff/mersin_srt.toml -j $(SIGNOFF_JOBS) --record --release --out $(SIGNOFF_OUT)/mersin_srt
+	signoff run signoff/mersin_srt.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/mersin_srt
 
 # The hand-off views, and the project's own checks of what the sign-off
 # command does not judge, the views' timing models among them
@@ -33,7 +32,8 @@ signoff-checks: signoff-top
 
 signoff: signoff-checks
 
-# Release bars alone, on a build that make signoff has made
+# Release bars, in runs of their own after make signoff has recorded the
+# figures that they compare with
 release-tile:
 	signoff run signoff/srt_tile.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/srt_tile_release
 
