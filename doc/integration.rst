@@ -8,11 +8,20 @@ Mersin-SRT integration notes
 Mersin-SRT is handed to the chip as one hard block, mersin_srt, with the eight
 sort tiles (srt_tile) and the six run buffer macros (fakeram7_256x256) placed
 inside it. The block is 303.534 x 406.35 um in the top's whole sign-off run
-(build/so/mersin_srt, layout of commit fad4fec). Its 2,054 signal pins lie on
+(build/so/mersin_srt, layout of commit f401fb4). Its 2,054 signal pins lie on
 the edges given in the Mersin-SRT specification, section 15.4. Signal routing
 stays on M1 to M7, and the power grid reaches up to M9. The ports and their
 protocols are given in the Mersin-SRT specification, section 3, and in the
 Mersin-SRT interface.
+
+The tiles stand in two rows at the east end of their bands, R0 in the north
+row and mirrored in the south row, so that their pins face the spine. In the
+layout of commit f401fb4 both rows start at x = 66.72 um (u_tile_0 and
+u_tile_4), and the tiles follow at a pitch of 61.248 um. A tile's 220 signal
+pins lie on M5 along its spine-facing edge. Its key pins start 4 um from the
+west corner of that edge (key_data[0] at x = 4.032 um in the tile's LEF view
+of the same build), because the top's wires from the west end pass that
+corner on their way into the spine.
 
 Figures in these notes are design values of the specification unless a run
 is named beside them. Measured results of the static drop and of the
@@ -28,16 +37,17 @@ results.
 The block takes three supplies, listed below. VDD_SORT feeds the tiles alone
 and is switched by the chip while the unit sleeps (section 3). The die has no
 power switches and no level shifters, since both supplies are 0.7 V and share
-VSS. The currents are the power of the top's whole sign-off run at the TT
-corner divided by 0.7 V. That power is an estimate (section 10).
+VSS. The currents are the power of the top's whole sign-off run (layout of
+commit f401fb4) at the TT corner divided by 0.7 V, with each tile at the
+2.21 mW of the tile's own whole run. That power is an estimate (section 10).
 
 ========  =======  ================  =====  ============  =====================
 net       voltage  state             bumps  feed points   current at peak
                                                           workload
 ========  =======  ================  =====  ============  =====================
-VDD       0.7 V    always on         11     90            173 mA (121.3 mW)
-VDD_SORT  0.7 V    off while asleep  10     78            25 mA (17.6 mW)
-VSS       0 V      always on         21     168           198 mA (138.9 mW)
+VDD       0.7 V    always on         11     90            171 mA (119.9 mW)
+VDD_SORT  0.7 V    off while asleep  10     78            25 mA (17.7 mW)
+VSS       0 V      always on         21     168           197 mA (137.6 mW)
 ========  =======  ================  =====  ============  =====================
 
 2.2 Bump array
@@ -191,20 +201,20 @@ The block has two clocks, asynchronous to each other, with no data crossing
 between them. Shift mode runs both slowly. The clocks are listed below with
 the mean clock arrival at the registers behind the ports, which the port
 budgets of section 5.2 are counted from. The arrivals come from the top's
-whole sign-off run (layout of commit fad4fec).
+whole sign-off run (layout of commit f401fb4).
 
 =======  ========  =============  ============  ==========================
 clock    period    uncertainty    mean arrival  drives
                    setup, hold    SS, TT, FF
 =======  ========  =============  ============  ==========================
-clk      1.25 ns   38 ps, 8 ps    528, 374,     core logic of top and tiles,
-                                  287 ps        the six macros
-fab_clk  1.0 ns    30 ps, 8 ps    336, 244,     the 514 bus flops
-                                  190 ps
+clk      1.25 ns   38 ps, 8 ps    535, 384,     core logic of top and tiles,
+                                  298 ps        the six macros
+fab_clk  1.0 ns    30 ps, 8 ps    348, 256,     the 514 bus flops
+                                  202 ps
 shift    10 ns     38 ps, 8 ps    as above      scan shift on clk and fab_clk
 =======  ========  =============  ============  ==========================
 
-The same run reads a port skew of at most 10.4 ps on clk and 13.5 ps on
+The same run reads a port skew of at most 7.9 ps on clk and 7.9 ps on
 fab_clk at SS, against 62.5 ps and 50 ps.
 
 5.2 Port budgets
@@ -244,7 +254,7 @@ state or by the memory test. Its pins lie on M7 along the middle 80% of the
 north edge (fab_in, fab_clk, fab_rst_n) and of the south edge (fab_out).
 
 The crossing is listed below. The stage and cell counts come from
-``make check-bus`` on the layout of commit fad4fec.
+``make check-bus`` on the layout of commit f401fb4.
 
 ===================================  ================================================
 item                                 value
@@ -253,9 +263,9 @@ register stages, north to south      2 (one in each interface strip), 257 flops 
 neighbour's budget                   4 fabric cycles, of which the block takes 2
 boundary cycles                      450 ps of the 1,000 ps period outside the block
                                      at fab_in and at fab_out, 520 ps inside
-cells on the bus paths               2,848, of which 514 registers
-cells by region                      spine 1,473, edge strips 674, channels 466,
-                                     west ends of the bands 235
+cells on the bus paths               2,403, of which 514 registers
+cells by region                      spine 1,136, edge strips 521, channels 543,
+                                     west ends of the bands 203
 supply of every bus cell             VDD, so the bus runs while the tiles are off
 ===================================  ================================================
 
@@ -316,9 +326,11 @@ bist_done falls within 2 clk cycles and rises again within 3,000 clk cycles.
 The test itself takes about 2,600 cycles (Mersin-SRT specification, section
 14), and it overwrites every slot of the run buffer. The testbench's bist run
 passes on the RTL and in every gate-level run of the synthesized and the final
-netlist of the top's whole sign-off run (layout of commit fad4fec). The same
-run plants a stuck bit in the macro model, which the testbench catches (first
-in its backpressure run). Whether bist_fail then rises was not recorded.
+netlist of the top's whole sign-off run (layout of commit f401fb4). In that
+run the test ends 2,566 cycles after its start, both with the tiles on and
+with them off. The same run plants a stuck bit in the macro model, which the
+testbench catches (first in its backpressure run), and in the bist run of
+that fault the test ends with bist_fail at 1.
 
 9. Hand-off views
 -----------------
@@ -328,15 +340,18 @@ in its backpressure run). Whether bist_fail then rises was not recorded.
 
 ``make views`` collects or writes the views of each level into
 ``build/views/<level>/``, where the level is mersin_srt or srt_tile. The views
-are listed below by kind, with the mode (func, shift, tiles_off) and the
-corner (slow, typical, fast) in the names that carry them.
+are listed below by kind, with the mode and the corner (slow, typical, fast)
+in the names that carry them. The tile's views take the modes func and shift,
+and the top's func, shift and tiles_off. In the build of commit f401fb4 the
+target wrote 14 files for the tile and 24 for the top, with the names below.
 
 =================  ======================================  ==============================================
-view               name pattern                            content
+view               names                                   content
 =================  ======================================  ==============================================
-GDS                ``<level>.gds``                         the top merged with the tile's GDS, and no
-                                                           layout for the six macros (the kit has none)
-LEF abstract       ``<level>.lef``                         signal pins by side and layer, obstructions
+GDS                ``srt_tile.gds``, ``mersin_srt.gds``    the top merged with the tile's GDS, and the
+                                                           six macros as empty cells (the kit has no
+                                                           layout for them)
+LEF abstract       ``srt_tile.lef``, ``mersin_srt.lef``    signal pins by side and layer, obstructions
                                                            and the supply pins
 Liberty            ``srt_tile_<corner>.lib``,              timing model of the tile at each corner, and
                    ``mersin_srt_<mode>_<corner>.lib``      of the top at each mode and corner
@@ -347,6 +362,11 @@ SDC                ``<level>_<mode>_<corner>.sdc``         constraints of each m
                                                            edges at the ports
 UPF                ``mersin_srt.upf``                      power domains, supply states and clamps
 =================  ======================================  ==============================================
+
+Two text files stand beside the level folders. ``manifest.txt`` lists every
+view with its size and SHA-256 and the inputs that they were made from, and
+``modes.txt`` lists the arcs in which the top's timing models of two modes
+differ at each corner.
 
 The SDC of the repository reads a helper of the sign-off command to count the
 budgets from the mean clock arrival. The SDC among the views holds the same
@@ -384,33 +404,32 @@ timing of paths at a macro pin    the typical view stands in at SS and FF, with 
 power of the top                  each macro counts with the 10 mW that the sign-off
                                   configuration sets, added to the 2.3 mW that its typical
                                   view gives at the workload's activity
-static drop on VDD and VSS        rests on that power, 74.1 mW of the 121.3 mW on VDD
+static drop on VDD and VSS        rests on that power, 74.1 mW of the 119.9 mW on VDD
 currents of section 2.1           rest on the same power
 DRC and LVS of the top            the macros are taken as their LEF pins
 ================================  ===========================================================
 
 The power figures come from the top's whole sign-off run (layout of commit
-fad4fec). Its power is read at the TT corner from the activity of the
+f401fb4). Its power is read at the TT corner from the activity of the
 testbench's workload run, without cell delays, so glitch power is left out.
 
 11. Open items
 --------------
 
-The unit is not signed off. The items below stay open or weak after the
-whole sign-off runs of both levels (Mersin-SRT README, section 3).
+Both levels end their whole sign-off runs on the layout of commit f401fb4
+with SIGNOFF PASS, and nothing stands open in them. The items below stay
+open or weak after those runs and the project's own checks of the same
+layouts.
 
 ==========================================  ==============================================================
 item                                        state
 ==========================================  ==============================================================
-cell count of the top                       68,443 against a ceiling of 54,000, open in the sign-off
-hold margin at FF                           +4.0 ps in the top's sign-off (scan_in[161] into a merge
-                                            node), +1.9 ps in the flat timing check of both final
-                                            layouts (build/checks/flat)
-global routing of the top                   three gcell edges one track over the capacity held back
-                                            for pin access
+hold margin at FF                           +9.3 ps in the top's sign-off (a run buffer write register
+                                            into the macro of bank 1, lane 0), +12.7 ps in the tile's
 reset synchronizer flops                    four, off the scan chains
-ECO list of the top                         must be made again from a sign-off run after any new route
-mutant survivors                            four in the top that the tests cannot reach
+mutant survivors                            three in the top's sign-off run (a merge node's
+                                            skid_empty, the memory test's fail_seen, the packer's
+                                            needs_next), 28 of 30 caught and 19 of 20 in control
 DRC                                         the deck ran on 255 of the top's 1,271 windows and on 36
                                             of the tile's 65
 LVS                                         the kit has no LVS deck, so metal and vias were traced to

@@ -13,18 +13,18 @@ run replaces its row here and the figures that cite it.
 =================  ==================================  ==========================  =====================================
 run                made by                             design                      result
 =================  ==================================  ==========================  =====================================
-top sign-off       whole sign-off run of mersin_srt,   layout of commit fad4fec    SIGNOFF OPEN (size alone open), ir
-                   build/so/mersin_srt                                             check passes
-tile sign-off      whole sign-off run of srt_tile,     layout of commit 12a007b    SIGNOFF PASS
+top sign-off       whole sign-off run of mersin_srt,   layout of commit f401fb4    SIGNOFF PASS, ir check passes
+                   build/so/mersin_srt
+tile sign-off      whole sign-off run of srt_tile,     layout of commit f401fb4    SIGNOFF PASS
                    build/so/srt_tile
 drop sum           ``make check-ir-sum`` on the two    as above                    PASS
                    runs above
 power-off run      ``make verify-power-off`` into      RTL of commit 7f13301,      POWER OFF PASS
-                   build/docs/verify                   work tree at 27f914a
+                   build/docs/verify                   work tree at f401fb4
 drop maps          ``make drop-maps`` on the two       as above                    five pictures in section 3.5
                    sign-off runs
-clamp check        ``make check-tile-outputs`` into    layout of commit fad4fec    PASS
-                   build/docs/checks
+clamp check        ``make check-tile-outputs`` in      layout of commit f401fb4    PASS (872 of 872 outputs clamped as
+                   ``make signoff``, build/checks                                  specified)
 =================  ==================================  ==========================  =====================================
 
 2. Power
@@ -53,19 +53,19 @@ configuration sets.
 ==========================  ========  =========  ==============
 part                        supply    power      run
 ==========================  ========  =========  ==============
-top cells                   VDD       47.2 mW    top sign-off
+top cells                   VDD       45.8 mW    top sign-off
 six macros, typical view    VDD       14.1 mW    top sign-off
 six macros, 10 mW each      VDD       60.0 mW    configuration
-total on VDD                VDD       121.3 mW   sum
-eight tiles, 2.201 mW each  VDD_SORT  17.6 mW    tile sign-off
-total on VSS                VSS       138.9 mW   top sign-off
+total on VDD                VDD       119.9 mW   sum
+eight tiles, 2.210 mW each  VDD_SORT  17.7 mW    tile sign-off
+total on VSS                VSS       137.6 mW   top sign-off
 ==========================  ========  =========  ==============
 
-The top's cells split into 6.8 mW of clock tree, 20.1 mW of sequential and
-20.3 mW of combinational power (top sign-off).
+The top's cells split into 6.5 mW of clock tree, 20.1 mW of sequential and
+19.2 mW of combinational power (top sign-off).
 
-Within a tile, 2.201 mW splits into 1.03 mW internal, 1.17 mW switching and
-0.004 mW leakage power, of which 0.49 mW is the tile's clock tree (tile
+Within a tile, 2.210 mW splits into 1.08 mW internal, 1.13 mW switching and
+0.004 mW leakage power, of which 0.47 mW is the tile's clock tree (tile
 sign-off).
 
 2.3 Estimates
@@ -75,7 +75,7 @@ The figures of this document are estimates in the respects below. None of
 them was measured another way.
 
 * The macros have a typical view only. Their 74.1 mW (60 of it set by the
-  configuration) is 61% of the power on VDD, so the drop on VDD and VSS is an
+  configuration) is 62% of the power on VDD, so the drop on VDD and VSS is an
   estimate for as long as the macro power is.
 * Activity comes from a simulation without cell delays, so glitch power is
   left out.
@@ -83,7 +83,7 @@ them was measured another way.
 * Each feed point on M9 is an ideal source in the top, and each of the tile's
   38 pin shapes on M6 an ideal source in the tile. The drop of the bumps, the
   package and the board is not included.
-* In the top, each tile counts with the 2.201 mW of the tile sign-off.
+* In the top, each tile counts with the 2.21 mW of the tile sign-off.
 
 3. Static drop
 --------------
@@ -117,21 +117,21 @@ enter the tile.
 ========  =================  =================  =================  ======
 supply    top                tile               sum                limit
 ========  =================  =================  =================  ======
-VDD       1.236% (8.65 mV)   none               1.236% (8.65 mV)   2.4%
-VDD_SORT  0.128% (0.90 mV)   0.067% (0.47 mV)   0.196% (1.37 mV)   2.4%
-VSS       0.895% (6.26 mV)   0.071% (0.50 mV)   0.966% (6.76 mV)   2.4%
+VDD       1.198% (8.39 mV)   none               1.198% (8.39 mV)   2.4%
+VDD_SORT  0.128% (0.90 mV)   0.048% (0.338 mV)  0.176% (1.23 mV)   2.4%
+VSS       1.070% (7.49 mV)   0.049% (0.345 mV)  1.119% (7.83 mV)   2.4%
 ========  =================  =================  =================  ======
 
 Every supply is within its level's share and within the sum. The worst, VDD,
-uses 52% of the 2.4%. The drop sum printed::
+uses 50% of the 2.4%. The drop sum printed::
 
-    ir: mersin_srt at 138.9 mW on the run test=workload, mode func, corner TT
-    ir: srt_tile at 2.201 mW on the run test=workload, mode func, corner TT
+    ir: mersin_srt at 137.6 mW on the run test=workload, mode func, corner TT
+    ir: srt_tile at 2.21 mW on the run test=workload, mode func, corner TT
     ir: limit 2.40 % at the workload's power (3 % at 1.25 times peak)
        net        mersin_srt    srt_tile         sum
-       VDD             1.236       0.000       1.236
-       VDD_SORT        0.128       0.067       0.196
-       VSS             0.895       0.071       0.966
+       VDD             1.198       0.000       1.198
+       VDD_SORT        0.128       0.048       0.176
+       VSS             1.070       0.049       1.119
     PASS ir sum: every supply within 2.4 % at the workload's power
 
 3.3 Drop at 1.25 times peak
@@ -146,9 +146,9 @@ voltage.
 ========  =================  =================  =================  ======
 supply    top                tile               sum                limit
 ========  =================  =================  =================  ======
-VDD       1.545% (10.81 mV)  none               1.545% (10.81 mV)  3.0%
-VDD_SORT  0.160% (1.12 mV)   0.084% (0.59 mV)   0.244% (1.71 mV)   3.0%
-VSS       1.119% (7.82 mV)   0.089% (0.62 mV)   1.207% (8.45 mV)   3.0%
+VDD       1.498% (10.49 mV)  none               1.498% (10.49 mV)  3.0%
+VDD_SORT  0.160% (1.12 mV)   0.060% (0.423 mV)  0.220% (1.54 mV)   3.0%
+VSS       1.337% (9.36 mV)   0.062% (0.431 mV)  1.399% (9.79 mV)   3.0%
 ========  =================  =================  =================  ======
 
 3.4 Worst nodes
@@ -160,11 +160,11 @@ that the solver gives, are listed below.
 =====  ========  ===================================  =================  =========  ==============
 level  supply    worst node                           at (um)            mean drop  run
 =====  ========  ===================================  =================  =========  ==============
-top    VDD       input15203, north edge strip         257.256, 405.27    3.68 mV    top sign-off
-top    VDD_SORT  u_tile_1                             152.448, 332.42    0.58 mV    top sign-off
-top    VSS       u_run_buffer.u_bank1_lane1.u_macro   196.375, 203.136   2.03 mV    top sign-off
-tile   VDD_SORT  clkbuf_2_1__f_clk                    23.112, 51.84      0.018 mV   tile sign-off
-tile   VSS       clkbuf_leaf_7_clk                    25.434, 107.19     0.017 mV   tile sign-off
+top    VDD       clkbuf_leaf_297_clk, spine           65.88, 259.47      3.59 mV    top sign-off
+top    VDD_SORT  u_tile_1                             152.592, 332.42    0.58 mV    top sign-off
+top    VSS       u_run_buffer.u_bank1_lane1.u_macro   196.375, 203.136   2.06 mV    top sign-off
+tile   VDD_SORT  clkbuf_leaf_1_clk                    22.302, 46.98      0.0175 mV  tile sign-off
+tile   VSS       clkbuf_leaf_7_clk                    21.762, 80.19      0.0175 mV  tile sign-off
 =====  ========  ===================================  =================  =========  ==============
 
 3.5 Drop maps
@@ -182,23 +182,25 @@ refuses a run whose layout is no longer the one in the build.
 .. figure:: drop_top_vdd.png
    :width: 400
 
-   VDD in the top (top sign-off, layout of commit fad4fec). The drop is
-   largest in the north edge strip (8.65 mV) and around the macros of the
-   spine. The M9 power straps over the tile bands carry VDD_SORT, so the edge
-   strips take VDD from the west end of each band and, through the channels,
-   from the spine.
+   VDD in the top (top sign-off, layout of commit f401fb4). The drop is
+   largest at the west end of the spine's north interface strip, beside the
+   spine-facing corner of u_tile_0 (8.39 mV at clkbuf_leaf_297_clk), and
+   around the macros of the spine (up to 8.15 mV at the macro of bank 1,
+   lane 0). The M9 power straps over the tile bands carry VDD_SORT, so the
+   edge strips take VDD from the west end of each band and, through the
+   channels, from the spine. The north edge strip reaches 6.91 mV.
 
 .. figure:: drop_top_vss.png
    :width: 400
 
-   VSS in the top (top sign-off, layout of commit fad4fec). The six macros
+   VSS in the top (top sign-off, layout of commit f401fb4). The six macros
    and the stream logic at the west end of the spine carry the largest drop
-   (6.26 mV at the macro of bank 1, lane 1).
+   (7.49 mV at the macro of bank 1, lane 1).
 
 .. figure:: drop_top_vdd_sort.png
    :width: 400
 
-   VDD_SORT in the top (top sign-off, layout of commit fad4fec), at the
+   VDD_SORT in the top (top sign-off, layout of commit f401fb4), at the
    supply pins of each tile. The drop runs from 0.58 mV at u_tile_7 to
    0.90 mV at u_tile_1 and is highest in the two western tiles of the north
    row.
@@ -206,16 +208,16 @@ refuses a run whose layout is no longer the one in the build.
 .. figure:: drop_tile_vdd_sort.png
    :width: 240
 
-   VDD_SORT in the tile (tile sign-off, layout of commit 12a007b). The grid
-   itself drops little (0.018 mV on average). The worst nodes are the
-   buffers of the tile's clock tree in its middle column, and 141 of the
-   46,465 nodes drop more than 0.2 mV.
+   VDD_SORT in the tile (tile sign-off, layout of commit f401fb4). The grid
+   itself drops little (0.0175 mV on average). The worst nodes are the
+   buffers of the tile's clock tree in its middle column (0.338 mV at
+   clkbuf_leaf_1_clk), and 108 of the 47,096 nodes drop more than 0.2 mV.
 
 .. figure:: drop_tile_vss.png
    :width: 240
 
-   VSS in the tile (tile sign-off, layout of commit 12a007b). The pattern
-   follows that of VDD_SORT, with the worst drop (0.50 mV) at a leaf buffer
+   VSS in the tile (tile sign-off, layout of commit f401fb4). The pattern
+   follows that of VDD_SORT, with the worst drop (0.345 mV) at a leaf buffer
    of the clock tree.
 
 4. Power-off simulation
@@ -288,19 +290,23 @@ beats in and out                   4,799 and 4,799, all equal to the model's
 runs out                           23
 cycles checked with the tiles off  1,611
 simulated time                     13,788 ns (11,030 clk cycles)
-wall time of the make target       2.5 s
+wall time of the make target       3.0 s
 result                             POWER OFF PASS
 =================================  =============================================
 
 The simulated time is the simulator's end time in a second run of the same
-file list and seed, since the testbench prints none. The same figures stand
-in the last log of ``make verify`` in build/verify/power_off.
+file list and seed (build/docs/power_off_status), since the testbench prints
+none.
 
 The simulation leaves the following unchecked:
 
 * It runs the RTL and not the routed netlist, and it does not read the UPF.
   The clamps are checked in the layout instead by the clamp check, which
-  found each of the 872 tile outputs driving one AND clamp on VDD.
+  passes on the layout of commit f401fb4: each of the 872 tile outputs
+  drives one AND clamp on VDD, outside the tiles. On the layout before it
+  (commit 6977ae0) the check failed, since hold repair had put a delay cell
+  ahead of the clamp of u_tile_6/run_key[76] (run record Top closure).
+
 * It forces unknowns on the tile outputs and on the tile state listed above,
   and not on every tile flop. The supply ramp itself is not modelled.
 
@@ -314,13 +320,13 @@ and the mode's clock, electrical, constraint and crossing items pass as well.
 ================  =======  =======  =======  ===================================================
 item              SS       TT       FF       worst path at SS
 ================  =======  =======  =======  ===================================================
-setup             +100.0   +255.0   +310.6   m_axis_tready to the packer's entry registers
-output setup      +157.5   +239.2   +267.3   fab_out_data[195]
-hold              +23.9    +12.3    +4.0     scan_in[161] to a merge node's SI
-output hold       +107.4   +76.9    +56.2    scan_out[176]
-recovery          +878.6   +910.5   +931.0   fab_rst_n to its reset synchronizer
-pulse width       +426.8   +451.3   +459.5   a bus register's clock pin
-minimum period    +138.3   +492.9   +678.2   u_tile_0/clk
+setup             +120.1   +287.4   +344.6   m_axis_tready to the packer's entry registers
+output setup      +167.5   +225.3   +258.6   a bus register to scan_out[177]
+hold              +35.0    +25.4    +9.3     fab_in_data[111] to its bus register at SS
+output hold       +134.7   +86.6    +59.6    scan_out[176]
+recovery          +858.6   +906.8   +930.5   fab_rst_n to its reset synchronizer
+pulse width       +420.9   +447.9   +460.0   a bus register's clock pin
+minimum period    +131.6   +486.0   +677.5   u_tile_0/clk
 ================  =======  =======  =======  ===================================================
 
 The other tiles_off items of the same run are listed below.
@@ -328,14 +334,13 @@ The other tiles_off items of the same run are listed below.
 =====================  ==============================================================
 item                   result
 =====================  ==============================================================
-clock tree             16,403 clock pins, worst clock slew 37.1 ps at TT (at most 60)
-port skew              at most 10.4 ps on clk and 13.5 ps on fab_clk, at SS
-slew and capacitance   no pin over, worst slew 300.6 ps at SS (at most 320), worst
-                       load 12.72 fF (at most 23.04)
+clock tree             16,403 clock pins, worst clock slew 40.8 ps at TT (at most 60)
+port skew              at most 7.9 ps on clk and 7.9 ps on fab_clk, at SS
+slew and capacitance   no pin over, worst slew 285.4 ps at SS (at most 320), worst
+                       load 15.23 fF (at most 23.04)
 constraints            every input and output delayed, every endpoint constrained
 crossings              every path between clocks timed or bounded
 =====================  ==============================================================
 
-The tiles_off figures equal those of func except output setup at SS. There
-the worst path of func runs from the isolation enable register through the
-clamp of scan_out[7] (+123.8 ps), and tiles_off holds that register constant.
+Every tiles_off figure above equals that of func in the same run, at each
+corner.
