@@ -8,9 +8,9 @@ and the record of each run is named by its title in the last column. A dot
 marks a figure that the run does not give. From the top's scan layout on,
 overflow counts the gcell edges one track over the capacity held back for
 pin access at the end of global routing, and fail marks a partial run whose
-electrical check failed. A commit with a plus is a trial on that commit with
-the changes that its record lists; slacks of such trials are the router's own,
-at global route or after routing.
+electrical check failed. A trial ran on its commit with the changes that its
+record lists, and its slacks are the router's own, at global route or after
+routing.
 
 =====  =======  ==============================  ===============  ======  ===  =====  ========  ===  =================  ======================================
 level  commit   stage reached                   run              WNS     TNS  hold   overflow  DRC  area               record
@@ -31,14 +31,14 @@ top    812d6e2  routed, clamps held, partial    top_route_check  fail    .    . 
 top    d39c183  placement (scan, ideal clocks)  top-place        +111.8  0    +1.0   .         .    .                  Top scan and re-route
 top    d39c183  routed, partial (electrical)    top_route_check  fail    .    .      3         0    12,004 um2 cells   Top scan and re-route
 top    fad4fec  routed with ECO, whole, OPEN    mersin_srt       +100.0  0    +4.0   3         0    12,004 um2 cells   Top scan and re-route
-top    8578176+ global route, trial 1           exp1             +24.7   0    +13.5  6         .    11,993 um2 cells   Top closure
-top    8578176+ global route, trial 2           exp2             +45.9   0    +8.6   5         .    12,133 um2 cells   Top closure
-top    8578176+ global route, trial 3           exp3             +9.8    0    +12.6  6         .    12,110 um2 cells   Top closure
-top    8578176+ global route, trial 4           exp4             +36.4   0    +13.3  3         .    12,061 um2 cells   Top closure
-top    8578176+ routed, trial 5                 exp5             +78.3   0    +10.0  3         0    11,966 um2 cells   Top closure
-top    8578176+ routed, trial 6                 exp6             +120.6  0    +3.8   1         0    11,963 um2 cells   Top closure
-top    8578176+ routed, trial 7                 exp7             +107.4  0    +11.8  1         0    11,910 um2 cells   Top closure
-top    8578176+ routed, trial 8                 exp8             +86.6   0    +16.5  0         0    12,039 um2 cells   Top closure
+top    8578176  global route, trial 1           exp1             +24.7   0    +13.5  6         .    11,993 um2 cells   Top closure
+top    8578176  global route, trial 2           exp2             +45.9   0    +8.6   5         .    12,133 um2 cells   Top closure
+top    8578176  global route, trial 3           exp3             +9.8    0    +12.6  6         .    12,110 um2 cells   Top closure
+top    8578176  global route, trial 4           exp4             +36.4   0    +13.3  3         .    12,061 um2 cells   Top closure
+top    8578176  routed, trial 5                 exp5             +78.3   0    +10.0  3         0    11,966 um2 cells   Top closure
+top    8578176  routed, trial 6                 exp6             +120.6  0    +3.8   1         0    11,963 um2 cells   Top closure
+top    8578176  routed, trial 7                 exp7             +107.4  0    +11.8  1         0    11,910 um2 cells   Top closure
+top    8578176  routed, trial 8                 exp8             +86.6   0    +16.5  0         0    12,039 um2 cells   Top closure
 tile   f03f072  routed, whole sign-off, PASS    srt_tile         +55.3   0    +12.7  0         0    3,649.6 um2 cells  Top closure
 top    f03f072  global route, stopped           mersin_srt       .       .    .      1         .    .                  Top closure
 top    26fdad1  routed with ECO, whole, FAIL    mersin_srt       +129.6  0    -8.5   0         0    12,019 um2 cells   Top closure
@@ -48,5 +48,5 @@ top    6977ae0  routed with ECO, partial        check3           pass    .    pa
 top    6977ae0  ECO, whole PASS, clamps FAIL    mersin_srt       +120.2  0    +9.5   0         0    12,034 um2 cells   Top closure
 tile   8382aea  routed, whole sign-off, PASS    srt_tile         +55.3   0    +12.7  0         0    3,649.6 um2 cells  Top closure
 top    8382aea  routed with ECO, whole, PASS    mersin_srt       +120.1  0    +9.3   0         0    12,034 um2 cells   Top closure
-tile   8382aea  release bars, PASS              srt_tile_release +55.3   0    +12.7  0         0    3,649.6 um2 cells  Top closure
+tile   8382aea  release bars, PASS              tile_release     +55.3   0    +12.7  0         0    3,649.6 um2 cells  Top closure
 =====  =======  ==============================  ===============  ======  ===  =====  ========  ===  =================  ======================================
