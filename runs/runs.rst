@@ -49,4 +49,5 @@ top    6977ae0  ECO, whole PASS, clamps FAIL    mersin_srt       +120.2  0    +9
 tile   8382aea  routed, whole sign-off, PASS    srt_tile         +55.3   0    +12.7  0         0    3,649.6 um2 cells  Top closure
 top    8382aea  routed with ECO, whole, PASS    mersin_srt       +120.1  0    +9.3   0         0    12,034 um2 cells   Top closure
 tile   8382aea  release bars, PASS              tile_release     +55.3   0    +12.7  0         0    3,649.6 um2 cells  Top closure
+top    8382aea  release bars, PASS              top_release      +120.1  0    +9.3   0         0    12,034 um2 cells   Top closure
 =====  =======  ==============================  ===============  ======  ===  =====  ========  ===  =================  ======================================

@@ -191,6 +191,8 @@ macros, and stays within the 2.4% of both levels.
   own extraction; the 10 ps margin aimed at holds only on that extraction;
 - sign-off's DRC ran on a sample of windows (255 of the top's 1,271), and
   the kit has no LVS deck;
-- the release runs of section 6 of the README ran after these runs; the
-  tile's release run's folder was emptied by a second start of the same
-  run, which was stopped, so its verdict stands in its console log alone.
+- the release runs ran after these runs, in the same build folder, and end
+  ``SIGNOFF PASS srt_tile: 29 passed`` and ``SIGNOFF PASS mersin_srt: 31
+  passed``; the tile's release run's folder was emptied by a second start
+  of the same run, which was stopped, so its verdict stands in its console
+  log alone.
