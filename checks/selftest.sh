@@ -176,13 +176,13 @@ fi
 case=flat-timing
 tile_so=$build/so/srt_tile
 if need "$so/layout/final.v" "$so/parasitics/SS.spef" "$tile_so/layout/final.v" "$tile_so/parasitics/SS.spef"; then
-    # The core clock cut from 1250 to 900 ps in the functional mode
+    # The 800 MHz grade's core clock cut from 1250 to 900 ps in the functional mode
     mkdir -p "$out/sdc"
     cp constraints/*.sdc "$out/sdc/"
-    sed -i 's/set clk_period    \[dict get {func 1250 /set clk_period    [dict get {func 900 /' "$out/sdc/mersin_srt.sdc"
-    if grep -q "func 900 " "$out/sdc/mersin_srt.sdc"; then
+    sed -i 's/{800 {func 1250 /{800 {func 900 /' "$out/sdc/mersin_srt.sdc"
+    if grep -q "{func 900 " "$out/sdc/mersin_srt.sdc"; then
         expect "flat timing with the core clock at 900 ps" "func +slow: negative slack" "$out/flat_timing.log" \
-            env FLAT_SDC_DIR="$out/sdc" FLAT_MODE=func FLAT_CORNER=slow FLAT_CLOCKS=propagated \
+            env grade=800 FLAT_SDC_DIR="$out/sdc" FLAT_MODE=func FLAT_CORNER=slow FLAT_CLOCKS=propagated \
                 FLAT_TOP_NETLIST="$so/layout/final.v" FLAT_TILE_NETLIST="$tile_so/layout/final.v" \
                 FLAT_TOP_SPEF="$so/parasitics/SS.spef" FLAT_TILE_SPEF="$tile_so/parasitics/SS.spef" \
                 ${FLAT_PNR:-$pnr} checks/flat_timing.tcl
@@ -199,7 +199,7 @@ fi
 case=model
 views=$build/views
 model_lib=$views/mersin_srt/mersin_srt_func_slow.lib
-if need "$model_lib" "$views/mersin_srt/mersin_srt_func_slow.sdc" "$views/mersin_srt/mersin_srt.v" \
+if need "$model_lib" "$views/mersin_srt/mersin_srt_800_func_slow.sdc" "$views/mersin_srt/mersin_srt.v" \
         "$views/mersin_srt/mersin_srt.spef" "$views/mersin_srt/mersin_srt.lef" \
         "$views/srt_tile/srt_tile.lef" "$views/srt_tile/srt_tile_slow.lib"; then
     # The late clock-to-output of m_axis_tvalid, rising, made 10% longer
@@ -228,7 +228,7 @@ PY
     model_check() {
         for side in netlist model; do
             env MODEL_SIDE=$side MODEL_MODE=func MODEL_CORNER=slow \
-                MODEL_SDC="$views/mersin_srt/mersin_srt_func_slow.sdc" MODEL_NETLIST="$views/mersin_srt/mersin_srt.v" \
+                MODEL_SDC="$views/mersin_srt/mersin_srt_800_func_slow.sdc" MODEL_NETLIST="$views/mersin_srt/mersin_srt.v" \
                 MODEL_SPEF="$views/mersin_srt/mersin_srt.spef" MODEL_TILE_LEF="$views/srt_tile/srt_tile.lef" \
                 MODEL_TILE_LIB="$views/srt_tile/srt_tile_slow.lib" MODEL_LEF="$views/mersin_srt/mersin_srt.lef" \
                 MODEL_LIB="$out/model_planted.lib" MODEL_TABLE="$out/model.$side.tsv" \

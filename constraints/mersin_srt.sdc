@@ -1,21 +1,29 @@
 #------------------------------------------------------------------------------
 # mersin_srt.sdc  Core and fabric clock constraints
 #------------------------------------------------------------------------------
-# Read through a mode file, which sets mode to func, shift or tiles_off.
+# Read through a mode file, which sets mode to func, shift or tiles_off. The
+# speed grade (800 or 900 MHz) is 800 unless set.
 # Times are in ps and capacitances in fF.
 
 #------------------------------------------------------------------------------
-# Mode values
+# Grade and mode values
 #------------------------------------------------------------------------------
-#                               func   tiles_off  shift
-set clk_period    [dict get {func 1250  tiles_off 1250  shift 10000} $mode]
-set fab_period    [dict get {func 1000  tiles_off 1000  shift 10000} $mode]
-set fab_setup     [dict get {func 30    tiles_off 30    shift 38}    $mode]
-set input_budget  [dict get {func 500   tiles_off 500   shift 4000}  $mode]
-set output_budget [dict get {func 625   tiles_off 625   shift 4000}  $mode]
-set bus_budget    [dict get {func 450   tiles_off 450   shift 4000}  $mode]
-set scan_enable   [dict get {func 0     tiles_off 0     shift 1}     $mode]
-set isolation     [dict get {func free  tiles_off 1     shift free}  $mode]
+# The sign-off configurations set grade as a variable, the layout flow in the
+# environment.
+if {![info exists grade]} {
+    set grade [expr {[info exists ::env(grade)] ? $::env(grade) : 800}]
+}
+
+#                                 func        tiles_off       shift
+set clk_period    [dict get {800 {func 1250  tiles_off 1250  shift 10000}
+                             900 {func 1111  tiles_off 1111  shift 10000}} $grade $mode]
+set fab_period    [dict get      {func 1000  tiles_off 1000  shift 10000} $mode]
+set fab_setup     [dict get      {func 30    tiles_off 30    shift 38}    $mode]
+set input_budget  [dict get      {func 500   tiles_off 500   shift 4000}  $mode]
+set output_budget [dict get      {func 625   tiles_off 625   shift 4000}  $mode]
+set bus_budget    [dict get      {func 450   tiles_off 450   shift 4000}  $mode]
+set scan_enable   [dict get      {func 0     tiles_off 0     shift 1}     $mode]
+set isolation     [dict get      {func free  tiles_off 1     shift free}  $mode]
 
 #------------------------------------------------------------------------------
 # Clocks
@@ -128,7 +136,8 @@ set_output_delay {*}$bus_clock -min 0              $fab_scan_outputs
 # pmu_sleep_req only the first stage of its synchronizer. Each is bounded to one
 # functional period of the clock that samples it, in every mode, in place of a
 # port budget.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n pmu_sleep_req}]
+set core_bound [dict get {800 1250  900 1111} $grade]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_n pmu_sleep_req}]
 # The synchronizers absorb any arrival, so these inputs have no hold check.
 set_false_path -hold -from [get_ports {rst_n pmu_sleep_req}]
 

@@ -1,15 +1,23 @@
 #------------------------------------------------------------------------------
 # srt_tile.sdc  Sort tile clock and port constraints
 #------------------------------------------------------------------------------
-# Read through a mode file, which sets mode to func or shift.
+# Read through a mode file, which sets mode to func or shift. The speed grade
+# (800 or 900 MHz) is 800 unless set.
 # Times are in ps and capacitances in fF.
 
 #------------------------------------------------------------------------------
-# Mode values
+# Grade and mode values
 #------------------------------------------------------------------------------
-#                             func   shift
-set clk_period  [dict get {func 1250  shift 10000} $mode]
-set scan_enable [dict get {func 0     shift 1}     $mode]
+# The sign-off configurations set grade as a variable, the layout flow in the
+# environment.
+if {![info exists grade]} {
+    set grade [expr {[info exists ::env(grade)] ? $::env(grade) : 800}]
+}
+
+#                               func        shift
+set clk_period  [dict get {800 {func 1250  shift 10000}
+                           900 {func 1111  shift 10000}} $grade $mode]
+set scan_enable [dict get      {func 0     shift 1}     $mode]
 
 #------------------------------------------------------------------------------
 # Clock
@@ -46,10 +54,11 @@ set_timing_derate -late  -net_delay  1.05
 # Key, run and scan ports (clk)
 #------------------------------------------------------------------------------
 # The top's side of every tile port (key registers, clamps, merge leaf and
-# power controller) takes 60% of the period, which leaves 40% to the tile.
+# power controller) takes 667 ps in both grades, 60% of the 900 MHz period.
+# One tile layout then meets both grades with the same boundary.
 source /opt/signoff/sdc.tcl
 
-set outside [expr {0.6 * $clk_period}]
+set outside [dict get {func 667  shift 6000} $mode]
 set tile_clock [at_mean_arrival clk]
 set_input_delay  {*}$tile_clock -max $outside [all_inputs -no_clocks]
 set_input_delay  {*}$tile_clock -min 0        [all_inputs -no_clocks]

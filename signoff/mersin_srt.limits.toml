@@ -82,7 +82,7 @@ figure = "bench_records_per_kcycle"
 min = 640
 
 # Outline at RTL freeze: two rows of four tiles at 58% utilization, 12 um
-# channels, the spine and the edge strips (303.53 x 400.41 um), read as the
+# channels, the spine and the edge strips (303.53 x 406.35 um), read as the
 # layout's bounding box
 [[goal]]
 figure = "die_area_um2"

@@ -18,14 +18,17 @@ gds   = "build/mersin_srt/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/mersin_srt_func.sdc"]
+vars = { grade = "800" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mersin_srt_shift.sdc"]
+vars = { grade = "800" }
 
 [[mode]]
 name = "tiles_off"
 sdc  = ["constraints/mersin_srt_tiles_off.sdc"]
+vars = { grade = "800" }
 
 #------------------------------------------------------------------------------
 # Macros

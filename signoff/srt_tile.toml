@@ -20,10 +20,12 @@ gds   = "build/srt_tile/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/srt_tile_func.sdc"]
+vars = { grade = "800" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/srt_tile_shift.sdc"]
+vars = { grade = "800" }
 
 #------------------------------------------------------------------------------
 # Macros
@@ -38,11 +40,22 @@ model = ["model/fakeram7_256x256.v"]
 # Port budgets
 #------------------------------------------------------------------------------
 # The top's side of every tile port (key registers, clamps, merge leaf and
-# power controller) takes 60% of the period, which leaves 40% to the tile.
+# power controller) takes 667 ps in both speed grades, 60% of the 900 MHz
+# period, so one tile layout serves both grades with one boundary.
 [[timing.port]]
 name       = "*"
-input_pct  = [0, 60]
-output_pct = [0, 60]
+modes      = ["func"]
+input_ns   = [0, 0.667]
+output_ns  = [0, 0.667]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+against    = "mean"
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_ns   = [0, 6.0]
+output_ns  = [0, 6.0]
 driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 5
 against    = "mean"
