@@ -6,6 +6,10 @@ SHELL        := /bin/bash
 BUILD        := build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
+# Speed grade at which synthesis and layout close both levels. One layout
+# serves both grades, and sign-off judges it at 800 and 900 MHz.
+FLOW_GRADE   := 900
+
 include tools/tools.mk
 include mk/synth.mk
 include mk/tile.mk

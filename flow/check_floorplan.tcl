@@ -62,8 +62,10 @@ proc um {value} {
 
 result settings/utilization [expr {abs(100 * $utilization - $target_utilization) < 1e-6}] \
     [format "flow aims at %.1f%%, target %.1f%%" [expr {100 * $utilization}] $target_utilization]
-result settings/aspect [expr {abs($aspect - $target_aspect) < 1e-6}] \
-    "flow aims at $aspect, target $target_aspect"
+set outline_aspect [expr {$die_height / $die_width}]
+result settings/aspect [expr {abs($outline_aspect - $target_aspect) <= $target_aspect_band}] \
+    [format "fixed outline %.3f x %.3f um, aspect %.3f, target %.2f within %.2f" \
+        $die_width $die_height $outline_aspect $target_aspect $target_aspect_band]
 result settings/layers [expr {[lindex [split $signal_layers -] end] eq $target_signal_top
                               && [lindex [split $clock_layers -] end] eq $target_signal_top
                               && $top_supply_layer eq $target_supply_top}] \

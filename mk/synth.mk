@@ -22,11 +22,11 @@ synth: synth-tile synth-top
 #------------------------------------------------------------------------------
 synth-tile: $(SYNTH_DIR)/srt_tile/synth.v
 
-$(SYNTH_DIR)/srt_tile/synth.v: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) designs/srt_tile.json
+$(SYNTH_DIR)/srt_tile/synth.v: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) designs/srt_tile.json Makefile
 	@test -n "$(TILE_RTL)" || { echo "designs/srt_tile.json lists no RTL"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) srt_tile $(@D) $(THREADS) $(TILE_RTL) > $(SYNTH_DIR)/srt_tile.log 2>&1 \
+	grade=$(FLOW_GRADE) $(SYNTH) $(SYNTH_SCRIPT) srt_tile $(@D) $(THREADS) $(TILE_RTL) > $(SYNTH_DIR)/srt_tile.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/srt_tile.log; exit 1; }
 	cat $(@D)/counts.txt
 
@@ -42,10 +42,10 @@ equiv-tile: $(SYNTH_DIR)/srt_tile/synth.v
 #------------------------------------------------------------------------------
 synth-top: $(SYNTH_DIR)/mersin_srt/synth.v
 
-$(SYNTH_DIR)/mersin_srt/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) design.json
+$(SYNTH_DIR)/mersin_srt/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) design.json Makefile
 	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) mersin_srt $(@D) $(THREADS) $(TOP_RTL) > $(SYNTH_DIR)/mersin_srt.log 2>&1 \
+	grade=$(FLOW_GRADE) $(SYNTH) $(SYNTH_SCRIPT) mersin_srt $(@D) $(THREADS) $(TOP_RTL) > $(SYNTH_DIR)/mersin_srt.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/mersin_srt.log; exit 1; }
 	cat $(@D)/counts.txt

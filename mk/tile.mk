@@ -58,7 +58,7 @@ tile:           tile-gds tile-views
 # newer date alone.
 define tile_stamp
 @mkdir -p $(@D)
-@new=$@.$$$$; md5sum $(filter-out FORCE,$^) > $$new; \
+@new=$@.$$$$; { md5sum $(filter-out FORCE,$^); echo "grade $(FLOW_GRADE)"; } > $$new; \
 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
@@ -80,7 +80,7 @@ define tile_run
 @mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
 @echo "tile $(2): $(1)"
 @start=$$(date +%s); \
-TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) LAYOUT_SDC=$(TILE_LAYOUT_SDC) $(3) \
+TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) LAYOUT_SDC=$(TILE_LAYOUT_SDC) grade=$(FLOW_GRADE) $(3) \
     $(PNR) $(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 \
     || { tail -20 $(TILE_BUILD)/logs/$(2).log; exit 1; }; \
 echo "tile $(2): $$(( $$(date +%s) - start )) s"; \

@@ -25,7 +25,7 @@ RAM_LIB         := $(BUILD)/lib/fakeram7_256x256.lib
 TOP_ENV := TOP_BUILD_DIR=$(TOP_BUILD) LANE_BUILD_DIR=$(LANE_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
            TOP_SDC=$(TOP_LAYOUT_SDC) TILE_LEF=$(TILE_LEF) \
            TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
-           TOP_LAYOUT_HOOKS=$(TOP_HOOKS) RAM_LIB=$(RAM_LIB)
+           TOP_LAYOUT_HOOKS=$(TOP_HOOKS) RAM_LIB=$(RAM_LIB) grade=$(FLOW_GRADE)
 
 # The netlist and the tile's views come from other parts of the build. They
 # are checksummed with each stage but never remade from here.
@@ -63,7 +63,10 @@ top_route_inputs        := $(top_route_script)              $(TOP_FLOW)/report_s
                            $(TOP_BUILD)/4_cts.odb $(TOP_TIMING)
 top_eco_script          := $(TOP_FLOW)/eco.tcl
 top_eco_inputs          := $(top_eco_script)                $(TOP_FLOW)/report_stage.tcl \
-                           $(TOP_BUILD)/6_route.odb $(TOP_TIMING)
+                           $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_TIMING)
+top_final_script        := $(TOP_FLOW)/final_timing.tcl
+top_final_inputs        := $(top_final_script)              $(TOP_FLOW)/report_stage.tcl \
+                           $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_TIMING)
 
 # What each stage leaves behind
 top_floorplan_output    := $(TOP_BUILD)/1_floorplan.odb
@@ -76,11 +79,12 @@ top_lane_output         := $(LANE_BUILD)/lane_trial.rpt
 top_cts_output          := $(TOP_BUILD)/4_cts.odb
 top_route_output        := $(TOP_BUILD)/6_route.odb
 top_eco_output          := $(TOP_BUILD)/final.odb
+top_final_output        := $(TOP_BUILD)/final_timing.rpt
 
-TOP_STAGES := floorplan scan grid bumps ir_estimate place lane cts route eco
+TOP_STAGES := floorplan scan grid bumps ir_estimate place lane cts route eco final
 
 .PHONY: top-floorplan top-ir-estimate top-place lane-trial top-bumps top-picture top-clean \
-        top-cts top-route top-eco top-gds top-layout-picture top-early
+        top-cts top-route top-eco top-final top-gds top-layout-picture top-early
 
 top-floorplan:   $(top_floorplan_output) $(top_scan_output) $(top_grid_output) $(top_bumps_output)
 top-ir-estimate: $(top_ir_estimate_output)
@@ -89,13 +93,14 @@ lane-trial:      $(top_lane_output)
 top-cts:         $(top_cts_output)
 top-route:       $(top_route_output)
 top-eco:         $(top_eco_output)
-top-gds:         $(TOP_BUILD)/final.gds
+top-final:       $(top_final_output)
+top-gds:         $(TOP_BUILD)/final.gds $(top_final_output)
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when
 # one of them changes, so a stage reruns on new content and not on a date.
 define top_stamp
 @mkdir -p $(@D)
-@new=$@.$$$$; sha256sum $(filter-out FORCE,$^) $(TOP_EXTERNAL) > $$new; \
+@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^) $(TOP_EXTERNAL); echo "grade $(FLOW_GRADE)"; } > $$new; \
 if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
@@ -115,6 +120,25 @@ endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
 .PRECIOUS: $(TOP_BUILD)/%.odb $(TOP_BUILD)/%.def $(TOP_BUILD)/stamps/%.sha256
+
+# Parasitics of a routed DEF, extracted by the open tool as sign-off does,
+# for the ECO and the final timing report
+TOP_EXTRACT := $(TOP_FLOW)/extract.tcl
+
+$(TOP_BUILD)/stamps/%_spef.sha256: $(TOP_BUILD)/%.def $(TOP_EXTRACT) $(TOP_FLOW)/settings.tcl FORCE
+	$(top_stamp)
+
+$(TOP_BUILD)/%.spef: $(TOP_BUILD)/stamps/%_spef.sha256
+	@echo "top extract: $*.def"
+	@start=$$(date +%s); \
+	TILE_LEF=$(TILE_LEF) EXTRACT_DEF=$(TOP_BUILD)/$*.def EXTRACT_SPEF=$@ \
+	    openroad -no_splash -exit $(TOP_EXTRACT) > $(TOP_BUILD)/logs/extract_$*.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/extract_$*.log; rm -f $@; exit 1; }; \
+	echo "top extract: $$(( $$(date +%s) - start )) s"
+
+$(TOP_BUILD)/6_route.def: $(top_route_output)
+
+.SECONDARY: $(TOP_BUILD)/stamps/6_route_spef.sha256 $(TOP_BUILD)/stamps/final_spef.sha256
 
 $(RAM_LIB): $(RAM_LIB_KIT)
 	@mkdir -p $(@D)

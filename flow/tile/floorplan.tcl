@@ -25,21 +25,6 @@ foreach inst [$block getInsts] {
 
 set tap_master  [$db findMaster $tap_cell]
 set row_height  [expr {[$tap_master getHeight] / double($units)}]
-set tap_area    [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($units * $units)}]
-
-# Taps: an end cap at each end of a row, and one more every two tap
-# distances (rows alternate in a checkerboard)
-set core_width  [expr {sqrt($cell_area / $utilization / $aspect)}]
-set core_height [expr {$core_width * $aspect}]
-set taps_per_row [expr {2 + ceil($core_width / (2.0 * $tap_distance))}]
-set tap_total   [expr {$taps_per_row * $core_height / $row_height * $tap_area}]
-
-set core_area   [expr {($cell_area * (1 + $place_growth) + $tap_total) / $utilization}]
-set core_width  [expr {sqrt($core_area / $aspect)}]
-set core_height [expr {$core_width * $aspect}]
-
-set die_width   [expr {round(($core_width + 2 * $core_margin_x) / $width_step) * $width_step}]
-set die_height  [expr {round(($core_height + 2 * $core_margin_y) / $height_step) * $height_step}]
 
 initialize_floorplan \
     -site      $site \
@@ -176,13 +161,13 @@ foreach inst [$block getInsts] {
 set core_box [$block getCoreArea]
 set core_um2 [expr {[$core_box dx] * [$core_box dy] / double($units * $units)}]
 
-puts [format "floorplan: %d cells, %d flops, cell area %.1f um2 with scan twins, taps %.1f um2 (estimate %.1f)" \
-    [llength [$block getInsts]] $flop_count $cell_area $tap_placed $tap_total]
-puts [format "floorplan: die %.3f x %.3f um (first estimate %.0f x %.0f um), core %.3f x %.3f um, aspect %.2f" \
-    $die_width $die_height {*}$first_estimate \
+puts [format "floorplan: %d cells, %d flops, cell area %.1f um2 with scan twins, taps %.1f um2" \
+    [llength [$block getInsts]] $flop_count $cell_area $tap_placed]
+puts [format "floorplan: die %.3f x %.3f um (fixed), core %.3f x %.3f um, aspect %.2f" \
+    $die_width $die_height \
     [expr {[$core_box dx] / double($units)}] [expr {[$core_box dy] / double($units)}] \
     [expr {$die_height / $die_width}]]
-puts [format "floorplan: utilization %.1f%% now, %.1f%% once the flops are swapped, %.1f%% expected once placed" \
+puts [format "floorplan: utilization %.1f%% now, %.1f%% once the flops are swapped, %.1f%% expected once placed (target 58%%)" \
     [expr {100.0 * $placed_area / $core_um2}] [expr {100.0 * ($cell_area + $tap_placed) / $core_um2}] \
     [expr {100.0 * ($cell_area * (1 + $place_growth) + $tap_placed) / $core_um2}]]
 

@@ -29,9 +29,21 @@ puts $table "kind\tslack_ps\tarrival_ps\tlevels\tstartpoint\tendpoint"
 path_rows $table reg_to_reg -from [all_registers -clock_pins] -to [all_registers -data_pins]
 path_rows $table in_to_reg  -from [all_inputs] -to [all_registers -data_pins]
 path_rows $table reg_to_out -from [all_registers -clock_pins] -to [all_outputs]
+
+# Clock gate enables are no register data pins, so they get a list of their own
+set gate_enables {}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    lappend gate_enables [get_pins [get_full_name $gate]/ENA]
+}
+if {$gate_enables ne ""} {
+    path_rows $table gating -to $gate_enables
+}
 close $table
 
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $report
+if {$gate_enables ne ""} {
+    report_checks -path_delay max -to $gate_enables -fields {fanout cap slew} -digits 1 >> $report
+}
 report_checks -path_delay min -group_path_count 1 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report

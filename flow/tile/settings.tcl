@@ -47,19 +47,16 @@ set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 set site              asap7sc7p5t
 set utilization       0.58
-set aspect            2.5
-set first_estimate    {52.0 130.0}
 
-# The utilization target holds for the placed tile. Timing-driven
-# placement and repair added 4% to the cell area on the first run, so the
-# core is sized for that growth on top of the netlist and the taps.
+# The outline of release 1.0 is a fixed input, shared by both speed grades.
+# It was sized once from the netlist at 58% with 4% growth for placement
+# and repair, and a 900 MHz netlist with a little more cell area would
+# otherwise widen it by one step past the outline goal. Its width is a
+# multiple of 8 sites (9 tracks of M5), and its height of row pairs, so that
+# both outer rails are VSS and the mirrored copies have the same edges.
+set die_width         49.248
+set die_height        123.120
 set place_growth      0.04
-
-# The width steps by 8 sites (9 tracks of M5), so that both edges stay on
-# the M5 grid. The height steps by row pairs, so that both outer rails are
-# VSS and the mirrored copies of the south row have the same edges.
-set width_step        0.432
-set height_step       0.54
 set core_margin_x     0.216
 set core_margin_y     0.27
 

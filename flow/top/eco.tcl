@@ -29,15 +29,17 @@ set block [ord::get_db_block]
 # Pins near their limits
 #------------------------------------------------------------------------------
 
-# The stage reads this routed database's own extraction, so its list follows
-# the route. The scan enable is constant in every mode, and the router's timer
-# gives the nets of a constant no slew where sign-off times them in full, so
-# its case is lifted here.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# The stage reads the open tool's extraction of this routed layout, which
+# equals sign-off's, for both corners. The scan enable is constant in every
+# mode, and the router's timer gives the nets of a constant no slew where
+# sign-off times them in full, so its case is lifted here.
+foreach corner $timing_corners {
+    read_spef -corner $corner $build_dir/6_route.spef
+}
 unset_case_analysis [get_ports $scan_enable_port]
 
-# Sign-off extracts the same wires with its own via resistances, so every
-# pin within eco_limit_margin of its limit counts
+# Every pin within eco_limit_margin of its limit counts, for the longer
+# wires that rerouting may give it
 set near 0
 foreach corner $timing_corners {
     foreach {check limit_name} {-max_slew slew -max_capacitance capacitance} {
@@ -160,16 +162,3 @@ if {[llength $shared]} {
 write_db      $build_dir/final.odb
 write_def     $build_dir/final.def
 write_verilog $build_dir/final.v
-
-#------------------------------------------------------------------------------
-# Timing on extracted wires
-#------------------------------------------------------------------------------
-
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage eco $build_dir/eco_timing.rpt
-
-# Worst slews and loads after the ECO, with the scan enable's case lifted
-unset_case_analysis [get_ports $scan_enable_port]
-report_check_types -max_slew -max_capacitance -max_count 5 -digits 2 > $build_dir/eco_limits.rpt
-set_case_analysis $scan_enable_func [get_ports $scan_enable_port]
-report_clock_skew > $build_dir/eco_skew.rpt

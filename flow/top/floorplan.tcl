@@ -34,7 +34,10 @@ set ram_h     [microns [$ram_view getHeight]]
 set lane_w    [expr {2 * $ram_w + $lane_column}]
 set lanes_w   [expr {$lane_count * $lane_w}]
 set tiles_w   [expr {$tiles_per_row * $tile_w + ($tiles_per_row - 1) * $channel_width}]
-set die_w     [snap_up [expr {max($west_end + $lanes_w, $tiles_w) + $east_end}] $site_w]
+set die_w     $die_width
+if {max($west_end + $lanes_w, $tiles_w) + $east_end > $die_w + 1e-6} {
+    error "the lanes or tile rows do not fit the fixed die width of $die_w um"
+}
 
 # Heights from the south edge up. The edge strips round down to whole rows,
 # since their width is a limit.
@@ -42,7 +45,10 @@ set y_south   [snap_down $edge_strip $row_h]
 set y_spine   [snap_up [expr {$y_south + $tile_h}] $row_h]
 set y_rams    [snap_up [expr {$y_spine + $strip_height}] $row_h]
 set y_north   [snap_up [expr {$y_rams + $ram_h + $strip_height}] $row_h]
-set die_h     [snap_down [expr {$y_north + $tile_h + $edge_strip}] $row_h]
+set die_h     $die_height
+if {$y_north + $tile_h + $edge_strip > $die_h + $row_h - 1e-6} {
+    error "the tile rows and spine do not fit the fixed die height of $die_h um"
+}
 set spine_h   [expr {$y_north - $y_spine}]
 # The tile rows stand at the east end, their west edge on a gcell boundary of
 # the router, so that no gcell at the west tiles' spine-facing corner is cut

@@ -41,6 +41,19 @@ proc report_stage {stage report} {
         -format end >> $report
     report_checks -path_delay max -group_path_count 2 -endpoint_path_count 1 -sort_by_slack \
         -fields {slew cap fanout} -digits 1 >> $report
+
+    # Clock gate enables, which the groups above may leave out
+    set gate_enables {}
+    foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+        lappend gate_enables [get_pins [get_full_name $gate]/ENA]
+    }
+    if {$gate_enables ne ""} {
+        report_checks -path_delay max -to $gate_enables -endpoint_path_count 1 -fields {slew cap fanout} \
+            -digits 1 >> $report
+        set gate_path [lindex [find_timing_paths -path_delay max -to $gate_enables] 0]
+        set line [format "%-8s worst clock gate enable %.1f ps" $stage [get_property $gate_path slack]]
+        puts "report_stage: $line"
+    }
     report_checks -path_delay min -group_path_count 2 -endpoint_path_count 1 -sort_by_slack \
         -fields {slew cap fanout} -digits 1 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -51,6 +51,12 @@ set lib_groups          {AO INVBUF OA SEQ SIMPLE}
 # Floorplan
 #------------------------------------------------------------------------------
 
+# The outline of release 1.0 is a fixed input, shared by both speed grades.
+# The spine, lanes and tile rows below were fitted to it from the data flow,
+# and the floorplan stops if they outgrow it.
+set die_width           303.534
+set die_height          406.35
+
 # Tile rows, tiles 0 to 3 north (R0) and 4 to 7 south (MX), west to east
 set tile_pattern        {^u_tile_([0-7])$}
 set tiles_per_row       4
@@ -245,8 +251,9 @@ set route_setup_margin  0
 set route_slew_margin   15
 set route_cap_margin    10
 set route_hold_margin   10
-# Detailed routing waits for a setup WNS within this share of the period (ps)
-set route_period        1250.0
+# Detailed routing waits for a setup WNS within this share of the period
+# of the grade that the layout closes at (ps)
+set route_period        [dict get {800 1250.0  900 1111.0} [setting_from_env grade 800]]
 set route_wns_gate      0.05
 # The ECO resizes the drivers of pins within this share of a slew or
 # capacitance limit, read from this many worst pins a corner and limit
