@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] kit.tcl]
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set clocks $::env(FLAT_CLOCKS)
+set grade  [expr {[info exists ::env(grade)] ? $::env(grade) : 800}]
 set sdc    [file join $::env(FLAT_SDC_DIR) mersin_srt_$mode.sdc]
 
 set top_netlist  [input_file FLAT_TOP_NETLIST]
@@ -105,21 +106,21 @@ set setup_tns [picoseconds [sta::total_negative_slack_cmd max]]
 set hold_wns  [picoseconds [sta::worst_slack_cmd min]]
 set hold_tns  [picoseconds [sta::total_negative_slack_cmd min]]
 
-puts [format "flat %-9s %-4s  setup %9s ps  tns %11s ps  hold %9s ps  tns %11s ps  clocks %s" \
-          $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $clocks]
+puts [format "flat %s %-9s %-4s  setup %9s ps  tns %11s ps  hold %9s ps  tns %11s ps  clocks %s" \
+          $grade $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $clocks]
 
 # Worst paths across the tile boundary, which neither level's sign-off sees whole
 set boundary [get_pins -quiet u_tile_*/*]
 foreach side {max min} {
     set paths [find_timing_paths -through $boundary -path_delay $side -group_path_count 1]
     set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
-    puts [format "flat %-9s %-4s  %-5s across tile ports %9s ps" $mode $corner [dict get {max setup min hold} $side] $slack]
+    puts [format "flat %s %-9s %-4s  %-5s across tile ports %9s ps" $grade $mode $corner [dict get {max setup min hold} $side] $slack]
 }
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 
 if {$setup_wns < 0 || $hold_wns < 0} {
-    fail "$mode $corner: negative slack"
+    fail "$grade MHz $mode $corner: negative slack"
 }
-puts "PASS flat timing $mode $corner"
+puts "PASS flat timing $grade MHz $mode $corner"

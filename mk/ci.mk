@@ -35,9 +35,12 @@ ci-top-flow: ci-tile-flow
 	$(MAKE) synth-top
 	$(MAKE) top-eco
 
+# Early sign-off of both levels in both speed grades
 ci-early: tile-place ci-top-flow
 	signoff run signoff/srt_tile.toml -j $(THREADS) --early $(BUILD)/srt_tile/placed.def --out $(CI_OUT)/tile_early
 	signoff run signoff/mersin_srt.toml -j $(THREADS) --early $(BUILD)/synth/mersin_srt/synth.v --out $(CI_OUT)/top_early
+	signoff run signoff/srt_tile_900.toml -j $(THREADS) --early $(BUILD)/srt_tile/placed.def --out $(CI_OUT)/tile_early_900
+	signoff run signoff/mersin_srt_900.toml -j $(THREADS) --early $(BUILD)/synth/mersin_srt/synth.v --out $(CI_OUT)/top_early_900
 
 ci-floorplan: ci-top-flow
 	$(MAKE) check-floorplan-tile check-floorplan-top

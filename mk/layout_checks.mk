@@ -5,10 +5,11 @@
 CHECKS_OUT   := $(BUILD)/checks
 LAYOUT_CHECK := openroad -no_splash -exit
 
-# Whole sign-off runs of each level, whose final netlists, parasitics and
-# reports the checks read
+# Whole sign-off runs of each level and grade, whose final netlists,
+# parasitics and reports the checks read. Both grades sign off one layout.
 TOP_SIGNOFF  ?= $(BUILD)/so/mersin_srt
 TILE_SIGNOFF ?= $(BUILD)/so/srt_tile
+GRADES       := 800 900
 
 # Final layouts, or the placed ones until the router has run
 TOP_DEF      = $(firstword $(wildcard $(TOP_BUILD)/final.def) $(TOP_BUILD)/3_place.def)
@@ -94,15 +95,18 @@ check-upf: $(UPF_RTL_NAMES)
 check-flat-timing: $(RAM_LIB)
 	@mkdir -p $(CHECKS_OUT)/flat
 	@status=0; \
+	for grade in $(GRADES); do \
+	top_so=$(TOP_SIGNOFF); tile_so=$(TILE_SIGNOFF); \
+	if [ $$grade = 900 ]; then top_so=$(TOP_SIGNOFF)_900; tile_so=$(TILE_SIGNOFF)_900; fi; \
 	for mode in $(TOP_MODES); do for corner in $(CORNERS); do \
 	    spef=$$([ $$corner = slow ] && echo $(spef_slow) || echo $(spef_fast)); \
-	    log=$(CHECKS_OUT)/flat/$$mode.$$corner.log; \
-	    FLAT_SDC_DIR=$(SDC_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=propagated \
-	    FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
-	    FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$spef.spef FLAT_TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$spef.spef \
+	    log=$(CHECKS_OUT)/flat/$$grade.$$mode.$$corner.log; \
+	    grade=$$grade FLAT_SDC_DIR=$(SDC_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=propagated \
+	    FLAT_TOP_NETLIST=$$top_so/layout/final.v FLAT_TILE_NETLIST=$$tile_so/layout/final.v \
+	    FLAT_TOP_SPEF=$$top_so/parasitics/$$spef.spef FLAT_TILE_SPEF=$$tile_so/parasitics/$$spef.spef \
 	        $(PNR) checks/flat_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -h -E '^(flat|FAIL)' $$log || echo "see $$log"; \
-	done; done; exit $$status
+	done; done; done; exit $$status
 
 # The top's layout with wires estimated from placement, and the tile's
 # sign-off parasitics where they exist, before sign-off has run at both
@@ -137,8 +141,15 @@ flat-timing-estimate:
 # 3% at 1.25 times peak power, which is 2.4% at the workload's power
 IR_SUM_LIMIT_PCT := 2.4
 
+# Each grade's drop comes from its own workload run, at its own period
 check-ir-sum:
-	@tclsh checks/check_ir_sum.tcl $(TOP_SIGNOFF)/report.json $(TILE_SIGNOFF)/report.json $(IR_SUM_LIMIT_PCT)
+	@status=0; \
+	for grade in $(GRADES); do \
+	    echo "ir: $$grade MHz grade"; \
+	    suffix=$$([ $$grade = 900 ] && echo _900 || true); \
+	    tclsh checks/check_ir_sum.tcl $(TOP_SIGNOFF)$$suffix/report.json $(TILE_SIGNOFF)$$suffix/report.json \
+	        $(IR_SUM_LIMIT_PCT) || status=1; \
+	done; exit $$status
 
 #------------------------------------------------------------------------------
 # Clock-path slew
@@ -154,20 +165,22 @@ check-clock-slew: $(RAM_LIB)
 	if [ -z "$$limits" ]; then echo "no clock-path slew limit set"; exit 0; fi; \
 	echo "$$limits" | sed 's/^/clock-path limit: /'; \
 	status=0; \
+	for grade in $(GRADES); do \
+	suffix=$$([ $$grade = 900 ] && echo _900 || true); \
 	for level in mersin_srt srt_tile; do \
 	    limit=$$(echo "$$limits" | awk -v level=$$level '$$1 == level {print $$2}' | sort -g | head -1); \
 	    [ -n "$$limit" ] || continue; \
-	    if [ $$level = mersin_srt ]; then so=$(TOP_SIGNOFF); modes="$(TOP_MODES)"; else so=$(TILE_SIGNOFF); modes="$(TILE_MODES)"; fi; \
+	    if [ $$level = mersin_srt ]; then so=$(TOP_SIGNOFF)$$suffix; modes="$(TOP_MODES)"; else so=$(TILE_SIGNOFF)$$suffix; modes="$(TILE_MODES)"; fi; \
 	    for mode in $$modes; do for corner in $(CORNERS); do \
 	        spef=$$([ $$corner = slow ] && echo $(spef_slow) || echo $(spef_fast)); \
-	        log=$(CHECKS_OUT)/clock_slew/$$level.$$mode.$$corner.log; \
-	        SLEW_SDC_DIR=$(SDC_DIR) SLEW_LEVEL=$$level SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIMIT_PS=$$limit \
+	        log=$(CHECKS_OUT)/clock_slew/$$grade.$$level.$$mode.$$corner.log; \
+	        grade=$$grade SLEW_SDC_DIR=$(SDC_DIR) SLEW_LEVEL=$$level SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIMIT_PS=$$limit \
 	        SLEW_NETLIST=$$so/layout/final.v SLEW_SPEF=$$so/parasitics/$$spef.spef \
 	        SLEW_TILE_LEF=$(TILE_LEF) SLEW_TILE_LIB=$(TILE_VIEWS)/srt_tile_$$corner.lib \
 	            $(PNR) checks/clock_slew.tcl > $$log 2>&1 || status=1; \
 	        grep -h -E '^(clock slew|  over|FAIL)' $$log || echo "see $$log"; \
 	    done; done; \
-	done; exit $$status
+	done; done; exit $$status
 
 #------------------------------------------------------------------------------
 # The checks themselves, each on a planted bad input

@@ -9,6 +9,7 @@ VIEWS_WORK      := $(VIEWS_OUT)/work
 VIEWS_FLOW      := flow/views
 
 VIEW_CORNERS    := slow typical fast
+VIEW_GRADES     := 800 900
 TILE_VIEW_MODES := func shift
 TOP_VIEW_MODES  := func shift tiles_off
 
@@ -33,13 +34,15 @@ VIEWS_TILE_FILES := $(VIEWS_TILE)/srt_tile.gds $(VIEWS_TILE)/srt_tile.lef \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_TILE)/srt_tile_$(corner).lib) \
                     $(VIEWS_TILE)/srt_tile.v $(VIEWS_TILE)/srt_tile.spef \
                     $(VIEWS_TILE)/srt_tile.pg.v \
-                    $(foreach mode,$(TILE_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-                        $(VIEWS_TILE)/srt_tile_$(mode)_$(corner).sdc))
+                    $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(TILE_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                        $(VIEWS_TILE)/srt_tile_$(grade)_$(mode)_$(corner).sdc)))
 VIEWS_TOP_FILES  := $(VIEWS_TOP)/mersin_srt.gds $(VIEWS_TOP)/mersin_srt.upf \
                     $(VIEWS_TOP)/mersin_srt.spef $(VIEWS_TOP)/mersin_srt.v $(VIEWS_TOP)/mersin_srt.pg.v \
                     $(VIEWS_TOP)/mersin_srt.lef \
                     $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-                        $(VIEWS_TOP)/mersin_srt_$(mode)_$(corner).lib $(VIEWS_TOP)/mersin_srt_$(mode)_$(corner).sdc))
+                        $(VIEWS_TOP)/mersin_srt_$(mode)_$(corner).lib)) \
+                    $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                        $(VIEWS_TOP)/mersin_srt_$(grade)_$(mode)_$(corner).sdc)))
 
 .PHONY: views check-model
 
@@ -129,21 +132,21 @@ $(VIEWS_TILE)/srt_tile.pg.v: $(VIEWS_OUT)/stamps/tile_netlist.sha256
 	$(call views_run,tile_netlist,$(VIEWS_FLOW)/tile_netlist.tcl,\
 	    $(VIEWS_TILE_ENV) VIEW_LEVEL=srt_tile VIEW_CORNER=slow VIEW_NETLIST=$@,$@)
 
-# tile_constraints MODE CORNER
+# tile_constraints MODE CORNER GRADE
 define tile_constraints
-$(VIEWS_OUT)/stamps/tile_$(1)_$(2).sha256: $(VIEWS_FLOW)/constraints.tcl $(views_tile_scripts) \
+$(VIEWS_OUT)/stamps/tile_$(3)_$(1)_$(2).sha256: $(VIEWS_FLOW)/constraints.tcl $(views_tile_scripts) \
         constraints/srt_tile.sdc constraints/srt_tile_$(1).sdc $(VIEWS_TILE)/srt_tile.spef FORCE
 	$$(call views_stamp,$(TILE_BUILD)/final.odb $(VIEWS_SDC_HELPER))
 
-$(VIEWS_TILE)/srt_tile_$(1)_$(2).sdc: $(VIEWS_OUT)/stamps/tile_$(1)_$(2).sha256
+$(VIEWS_TILE)/srt_tile_$(3)_$(1)_$(2).sdc: $(VIEWS_OUT)/stamps/tile_$(3)_$(1)_$(2).sha256
 	@mkdir -p $(VIEWS_WORK)
-	$$(call views_run,tile_$(1)_$(2),$(VIEWS_FLOW)/constraints.tcl,\
-	    $(VIEWS_TILE_ENV) VIEW_LEVEL=srt_tile VIEW_CORNER=$(2) VIEW_MODE=$(1) \
-	    VIEW_SPEF=$(VIEWS_TILE)/srt_tile.spef VIEW_SDC=$$@ VIEW_SDC_RAW=$(VIEWS_WORK)/srt_tile_$(1)_$(2).raw.sdc,$$@)
+	$$(call views_run,tile_$(3)_$(1)_$(2),$(VIEWS_FLOW)/constraints.tcl,\
+	    $(VIEWS_TILE_ENV) VIEW_LEVEL=srt_tile VIEW_CORNER=$(2) VIEW_MODE=$(1) grade=$(3) \
+	    VIEW_SPEF=$(VIEWS_TILE)/srt_tile.spef VIEW_SDC=$$@ VIEW_SDC_RAW=$(VIEWS_WORK)/srt_tile_$(3)_$(1)_$(2).raw.sdc,$$@)
 endef
 
-$(foreach mode,$(TILE_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(eval $(call tile_constraints,$(mode),$(corner)))))
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(TILE_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call tile_constraints,$(mode),$(corner),$(grade))))))
 
 #------------------------------------------------------------------------------
 # Top parasitics, netlists and abstract
@@ -164,34 +167,42 @@ $(VIEWS_TOP)/mersin_srt.v $(VIEWS_TOP)/mersin_srt.pg.v $(VIEWS_TOP)/mersin_srt.l
 #------------------------------------------------------------------------------
 # Top constraints and timing models
 #------------------------------------------------------------------------------
-# Each mode and corner in two sessions: the constraints with the port delays
-# as numbers, then the model from those numbers without driving cells.
+# The constraints of each grade, mode and corner have the port delays as
+# numbers. The timing models hold arcs alone, which the clock's period does
+# not move, so one model of each mode and corner serves both grades. It is
+# written from the layout grade's numbers without driving cells, in a session
+# of its own.
 
-# top_timing MODE CORNER
-define top_timing
-$(VIEWS_OUT)/stamps/top_$(1)_$(2).sha256: $(VIEWS_FLOW)/constraints.tcl $(VIEWS_FLOW)/model.tcl $(views_top_scripts) \
+# top_constraints MODE CORNER GRADE
+define top_constraints
+$(VIEWS_OUT)/stamps/top_$(3)_$(1)_$(2).sha256: $(VIEWS_FLOW)/constraints.tcl $(views_top_scripts) \
         constraints/mersin_srt.sdc constraints/mersin_srt_$(1).sdc $(VIEWS_TOP)/mersin_srt.spef FORCE
 	$$(call views_stamp,$(TOP_BUILD)/final.odb $(TILE_VIEWS)/srt_tile_$(2).lib $(VIEWS_SDC_HELPER))
 
-$(VIEWS_TOP)/mersin_srt_$(1)_$(2).lib: $(VIEWS_OUT)/stamps/top_$(1)_$(2).sha256
+$(VIEWS_TOP)/mersin_srt_$(3)_$(1)_$(2).sdc: $(VIEWS_OUT)/stamps/top_$(3)_$(1)_$(2).sha256
 	@mkdir -p $(VIEWS_WORK)
-	$$(call views_run,top_$(1)_$(2)_constraints,$(VIEWS_FLOW)/constraints.tcl,\
-	    $(VIEWS_TOP_ENV) VIEW_LEVEL=mersin_srt VIEW_CORNER=$(2) VIEW_MODE=$(1) \
-	    VIEW_SPEF=$(VIEWS_TOP)/mersin_srt.spef VIEW_SDC=$(VIEWS_TOP)/mersin_srt_$(1)_$(2).sdc \
-	    VIEW_SDC_RAW=$(VIEWS_WORK)/mersin_srt_$(1)_$(2).raw.sdc \
-	    VIEW_MODEL_SDC=$(VIEWS_WORK)/mersin_srt_$(1)_$(2).model.sdc,\
-	    $$@ $(VIEWS_TOP)/mersin_srt_$(1)_$(2).sdc)
-	$$(call views_run,top_$(1)_$(2)_model,$(VIEWS_FLOW)/model.tcl,\
-	    $(VIEWS_TOP_ENV) VIEW_LEVEL=mersin_srt VIEW_CORNER=$(2) VIEW_MODE=$(1) \
-	    VIEW_SPEF=$(VIEWS_TOP)/mersin_srt.spef VIEW_MODEL_SDC=$(VIEWS_WORK)/mersin_srt_$(1)_$(2).model.sdc \
-	    VIEW_LIB=$$@,\
-	    $$@ $(VIEWS_TOP)/mersin_srt_$(1)_$(2).sdc)
-
-$(VIEWS_TOP)/mersin_srt_$(1)_$(2).sdc: $(VIEWS_TOP)/mersin_srt_$(1)_$(2).lib
+	$$(call views_run,top_$(3)_$(1)_$(2)_constraints,$(VIEWS_FLOW)/constraints.tcl,\
+	    $(VIEWS_TOP_ENV) VIEW_LEVEL=mersin_srt VIEW_CORNER=$(2) VIEW_MODE=$(1) grade=$(3) \
+	    VIEW_SPEF=$(VIEWS_TOP)/mersin_srt.spef VIEW_SDC=$$@ \
+	    VIEW_SDC_RAW=$(VIEWS_WORK)/mersin_srt_$(3)_$(1)_$(2).raw.sdc \
+	    VIEW_MODEL_SDC=$(VIEWS_WORK)/mersin_srt_$(3)_$(1)_$(2).model.sdc,\
+	    $$@)
 endef
 
+# top_model MODE CORNER
+define top_model
+$(VIEWS_TOP)/mersin_srt_$(1)_$(2).lib: $(VIEWS_TOP)/mersin_srt_$(FLOW_GRADE)_$(1)_$(2).sdc $(VIEWS_FLOW)/model.tcl
+	$$(call views_run,top_$(1)_$(2)_model,$(VIEWS_FLOW)/model.tcl,\
+	    $(VIEWS_TOP_ENV) VIEW_LEVEL=mersin_srt VIEW_CORNER=$(2) VIEW_MODE=$(1) grade=$(FLOW_GRADE) \
+	    VIEW_SPEF=$(VIEWS_TOP)/mersin_srt.spef VIEW_MODEL_SDC=$(VIEWS_WORK)/mersin_srt_$(FLOW_GRADE)_$(1)_$(2).model.sdc \
+	    VIEW_LIB=$$@,\
+	    $$@)
+endef
+
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call top_constraints,$(mode),$(corner),$(grade))))))
 $(foreach mode,$(TOP_VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(eval $(call top_timing,$(mode),$(corner)))))
+    $(eval $(call top_model,$(mode),$(corner)))))
 
 #------------------------------------------------------------------------------
 # Modes and manifest
@@ -237,17 +248,17 @@ export MODEL_TOLERANCE_PS
 check-model: $(RAM_LIB)
 	@mkdir -p $(MODEL_OUT)
 	@status=0; \
-	for mode in $(TOP_VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    out=$(MODEL_OUT)/$$mode.$$corner; \
+	for grade in $(VIEW_GRADES); do for mode in $(TOP_VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    out=$(MODEL_OUT)/$$grade.$$mode.$$corner; \
 	    for side in netlist model; do \
 	        MODEL_SIDE=$$side MODEL_MODE=$$mode MODEL_CORNER=$$corner \
-	        MODEL_SDC=$(VIEWS_TOP)/mersin_srt_$${mode}_$$corner.sdc MODEL_NETLIST=$(VIEWS_TOP)/mersin_srt.v \
+	        MODEL_SDC=$(VIEWS_TOP)/mersin_srt_$${grade}_$${mode}_$$corner.sdc MODEL_NETLIST=$(VIEWS_TOP)/mersin_srt.v \
 	        MODEL_SPEF=$(VIEWS_TOP)/mersin_srt.spef MODEL_TILE_LEF=$(VIEWS_TILE)/srt_tile.lef \
 	        MODEL_TILE_LIB=$(VIEWS_TILE)/srt_tile_$$corner.lib MODEL_LEF=$(VIEWS_TOP)/mersin_srt.lef \
 	        MODEL_LIB=$(VIEWS_TOP)/mersin_srt_$${mode}_$$corner.lib MODEL_TABLE=$$out.$$side.tsv \
 	            $(PNR) checks/check_model.tcl > $$out.$$side.log 2>&1 \
 	            || { status=1; grep -h "^FAIL" $$out.$$side.log || echo "see $$out.$$side.log"; }; \
 	    done; \
-	    tclsh checks/check_model_sum.tcl "$$mode $$corner" $$out.netlist.tsv $$out.model.tsv $(MODEL_TOLERANCE_PS) \
-	        || status=1; \
-	done; done; exit $$status
+	    tclsh checks/check_model_sum.tcl "$$grade MHz $$mode $$corner" $$out.netlist.tsv $$out.model.tsv \
+	        $(MODEL_TOLERANCE_PS) || status=1; \
+	done; done; done; exit $$status
