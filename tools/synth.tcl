@@ -38,7 +38,7 @@ foreach flavour {RVT LVT SLVT} {
 
 # The top sees each tile through its slow view once the tile's layout has
 # written one, and as a black box before that.
-set tile_view build/srt_tile/views/srt_tile_slow.lib
+set tile_view [expr {[info exists ::env(TILE_VIEW)] ? $::env(TILE_VIEW) : "build/srt_tile/views/srt_tile_slow.lib"}]
 set tile_box 0
 if {$level eq "mersin_srt"} {
     if {[file exists $tile_view]} {
@@ -96,6 +96,15 @@ if {[llength $clock_gates]} {
 # Constraints
 #------------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+
+# gatesyn keeps no margin for what layout loses. At 900 MHz the top's first
+# layout lost 108 ps from its synthesis estimate to the clock tree and
+# overflowed one gcell edge where repair buffers crowded the macro row, while
+# the tile met with its own. The top is therefore built with a late cell
+# derate 5% over that of layout.
+if {$level eq "mersin_srt"} {
+    set_timing_derate -late -cell_delay 1.10
+}
 
 #------------------------------------------------------------------------------
 # Build
