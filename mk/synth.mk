@@ -46,6 +46,6 @@ $(SYNTH_DIR)/mersin_srt/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) design.js
 	@test -n "$(TOP_RTL)" || { echo "design.json lists no RTL"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	grade=$(FLOW_GRADE) $(SYNTH) $(SYNTH_SCRIPT) mersin_srt $(@D) $(THREADS) $(TOP_RTL) > $(SYNTH_DIR)/mersin_srt.log 2>&1 \
+	grade=$(FLOW_GRADE) TILE_VIEW=$(TILE_VIEWS_DIR)/srt_tile_slow.lib $(SYNTH) $(SYNTH_SCRIPT) mersin_srt $(@D) $(THREADS) $(TOP_RTL) > $(SYNTH_DIR)/mersin_srt.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/mersin_srt.log; exit 1; }
 	cat $(@D)/counts.txt
