@@ -4,11 +4,11 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-lock ci-function-tile ci-function-top ci-tile-flow ci-top-flow ci-equiv ci-early ci-floorplan \
-        ci-verify ci-scan
+.PHONY: ci ci-lock ci-function-tile ci-function-top ci-tile-flow ci-top-flow ci-equiv ci-early ci-early-900 \
+        ci-floorplan ci-verify ci-scan
 
-ci: ci-lock ci-function-tile ci-function-top ci-verify ci-tile-flow ci-top-flow ci-equiv ci-early ci-floorplan \
-    ci-scan
+ci: ci-lock ci-function-tile ci-function-top ci-verify ci-tile-flow ci-top-flow ci-equiv ci-early ci-early-900 \
+    ci-floorplan ci-scan
 	@echo "ci: every step passed"
 
 ci-lock:
@@ -35,10 +35,12 @@ ci-top-flow: ci-tile-flow
 	$(MAKE) synth-top
 	$(MAKE) top-eco
 
-# Early sign-off of both levels in both speed grades
 ci-early: tile-place ci-top-flow
 	signoff run signoff/srt_tile.toml -j $(THREADS) --early $(BUILD)/srt_tile/placed.def --out $(CI_OUT)/tile_early
 	signoff run signoff/mersin_srt.toml -j $(THREADS) --early $(BUILD)/synth/mersin_srt/synth.v --out $(CI_OUT)/top_early
+
+# The same at 900 MHz, beside the runs above
+ci-early-900: tile-place ci-top-flow
 	signoff run signoff/srt_tile_900.toml -j $(THREADS) --early $(BUILD)/srt_tile/placed.def --out $(CI_OUT)/tile_early_900
 	signoff run signoff/mersin_srt_900.toml -j $(THREADS) --early $(BUILD)/synth/mersin_srt/synth.v --out $(CI_OUT)/top_early_900
 
