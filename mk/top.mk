@@ -64,6 +64,11 @@ top_route_inputs        := $(top_route_script)              $(TOP_FLOW)/report_s
 top_eco_script          := $(TOP_FLOW)/eco.tcl
 top_eco_inputs          := $(top_eco_script)                $(TOP_FLOW)/report_stage.tcl \
                            $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_TIMING)
+top_eco_env             := ECO_INPUT=6_route ECO_OUTPUT=7_eco
+top_eco2_script         := $(TOP_FLOW)/eco.tcl
+top_eco2_inputs         := $(top_eco2_script)               $(TOP_FLOW)/report_stage.tcl \
+                           $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.spef $(TOP_TIMING)
+top_eco2_env            := ECO_INPUT=7_eco ECO_OUTPUT=final
 top_final_script        := $(TOP_FLOW)/final_timing.tcl
 top_final_inputs        := $(top_final_script)              $(TOP_FLOW)/report_stage.tcl \
                            $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_TIMING)
@@ -78,10 +83,11 @@ top_place_output        := $(TOP_BUILD)/3_place.odb
 top_lane_output         := $(LANE_BUILD)/lane_trial.rpt
 top_cts_output          := $(TOP_BUILD)/4_cts.odb
 top_route_output        := $(TOP_BUILD)/6_route.odb
-top_eco_output          := $(TOP_BUILD)/final.odb
+top_eco_output          := $(TOP_BUILD)/7_eco.odb
+top_eco2_output         := $(TOP_BUILD)/final.odb
 top_final_output        := $(TOP_BUILD)/final_timing.rpt
 
-TOP_STAGES := floorplan scan grid bumps ir_estimate place lane cts route eco final
+TOP_STAGES := floorplan scan grid bumps ir_estimate place lane cts route eco eco2 final
 
 .PHONY: top-floorplan top-ir-estimate top-place lane-trial top-bumps top-picture top-clean \
         top-cts top-route top-eco top-final top-gds top-layout-picture top-early
@@ -92,7 +98,7 @@ top-place:       $(top_place_output)
 lane-trial:      $(top_lane_output)
 top-cts:         $(top_cts_output)
 top-route:       $(top_route_output)
-top-eco:         $(top_eco_output)
+top-eco:         $(top_eco2_output)
 top-final:       $(top_final_output)
 top-gds:         $(TOP_BUILD)/final.gds $(top_final_output)
 
@@ -112,7 +118,7 @@ $$(top_$(1)_output): $(TOP_BUILD)/stamps/$(1).sha256
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "top $(1): $$(top_$(1)_script)"
 	@start=$$$$(date +%s); \
-	$$(TOP_ENV) $$(PNR) $$(top_$(1)_script) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	$$(TOP_ENV) $$(top_$(1)_env) $$(PNR) $$(top_$(1)_script) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/$(1).log; rm -f $$(top_$(1)_output); exit 1; }; \
 	echo "top $(1): $$$$(( $$$$(date +%s) - start )) s"
 endef
@@ -137,8 +143,10 @@ $(TOP_BUILD)/%.spef: $(TOP_BUILD)/stamps/%_spef.sha256
 	echo "top extract: $$(( $$(date +%s) - start )) s"
 
 $(TOP_BUILD)/6_route.def: $(top_route_output)
+$(TOP_BUILD)/7_eco.def: $(top_eco_output)
 
-.SECONDARY: $(TOP_BUILD)/stamps/6_route_spef.sha256 $(TOP_BUILD)/stamps/final_spef.sha256
+.SECONDARY: $(TOP_BUILD)/stamps/6_route_spef.sha256 $(TOP_BUILD)/stamps/7_eco_spef.sha256 \
+            $(TOP_BUILD)/stamps/final_spef.sha256
 
 $(RAM_LIB): $(RAM_LIB_KIT)
 	@mkdir -p $(@D)
@@ -173,7 +181,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sha256
 	    || { tail -20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }; \
 	echo "top gds: $$(( $$(date +%s) - start )) s"
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(top_eco_output)
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(top_eco2_output)
 
 #------------------------------------------------------------------------------
 # Early sign-off on the placed DEF
@@ -200,7 +208,7 @@ top-picture: $(top_grid_output)
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
 
 # Picture of the routed top, supply nets left out
-top-layout-picture: $(top_eco_output)
+top-layout-picture: $(top_eco2_output)
 	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=doc/top_layout.png PICTURE_WIDTH=600 TILE_LEF=$(TILE_LEF) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
 

@@ -8,7 +8,12 @@ source flow/top/settings.tcl
 source flow/top/queries.tcl
 source flow/top/report_stage.tcl
 
-read_db $build_dir/6_route.odb
+# Two rounds: the first on the routed database, the second on the first's
+# result with its own extraction, since a cell that the first round resized
+# or moved is rerouted with wires that it did not see
+set eco_input  [setting_from_env ECO_INPUT  6_route]
+set eco_output [setting_from_env ECO_OUTPUT final]
+read_db $build_dir/$eco_input.odb
 source flow/top/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $top_sdc
@@ -34,7 +39,7 @@ set block [ord::get_db_block]
 # mode, and the router's timer gives the nets of a constant no slew where
 # sign-off times them in full, so its case is lifted here.
 foreach corner $timing_corners {
-    read_spef -corner $corner $build_dir/6_route.spef
+    read_spef -corner $corner $build_dir/$eco_input.spef
 }
 unset_case_analysis [get_ports $scan_enable_port]
 
@@ -43,7 +48,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 set near 0
 foreach corner $timing_corners {
     foreach {check limit_name} {-max_slew slew -max_capacitance capacitance} {
-        set report $build_dir/eco_${corner}_$limit_name.rpt
+        set report $build_dir/${eco_output}_eco_${corner}_$limit_name.rpt
         report_check_types $check -corner $corner -max_count $eco_report_rows -digits 2 > $report
         set stream [open $report]
         set lines [split [read $stream] "\n"]
@@ -144,7 +149,7 @@ if {$near > 0 || $worst_hold < $eco_hold_margin} {
     filler_placement $fill_cells
     global_connect
     check_placement
-    detailed_route -output_drc $build_dir/eco_drc.rpt -or_seed $route_seed -verbose 1
+    detailed_route -output_drc $build_dir/${eco_output}_eco_drc.rpt -or_seed $route_seed -verbose 1
     global_connect
 }
 
@@ -159,6 +164,6 @@ if {[llength $shared]} {
     error "[llength $shared] names stand for a cell and a net, such as [lrange $shared 0 4]"
 }
 
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db      $build_dir/$eco_output.odb
+write_def     $build_dir/$eco_output.def
+write_verilog $build_dir/$eco_output.v
