@@ -178,3 +178,76 @@ project's own simulations (make verify-power-off, make verify-four-state).
        after a change of tile count as well (section 8.1).
      - test=ties, test=config
      - fixed, tests pass
+
+The 900 MHz speed grade (Mersin-SRT specification, section 19) was reviewed
+once after release 1.0 against the same requirements, by reading the plan,
+the limits of the grade and the release layouts' reports at 1.111 ns. Its
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 33 8 27 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-16
+     - The tile's margin at 1.111 ns was read from the insertion path (about
+       +2 ps on the router's timer). The worst tile path is the gating check
+       from run_ready into the cells' clock-gate enables, whose gates are
+       clocked about 120 ps ahead of the flops (+55.3 ps at 800 MHz, -0.7 ps
+       at 1.111 ns on the release layout). The layout's path lists left
+       gating checks out.
+     - serious
+     - Both paths are named (sections 17.4 and 19), the path lists report the
+       clock-gate enables, and the layout closes at 1.111 ns.
+     - srt_tile_900 whole sign-off, flat timing at 900 MHz
+     - fixed: gating +31.4 ps in srt_tile_900 and +170.4 ps in srt_tile (commit 3e048e7)
+   * - DR-17
+     - m_axis_tready into the packer's entry registers (+120.1 ps at 800 MHz)
+       reads -18.9 ps at 1.111 ns on the release layout with the 500 ps input
+       budget held. About 130 ps of it at SS is three hold delay cells on the
+       shared trunk, and its capture clocks arrive 73 ps before the port
+       reference.
+     - serious
+     - The first closure item of the grade (section 19), closed by physical
+       means (run record Speed grade of 900 MHz).
+     - mersin_srt_900 whole sign-off, flat timing at 900 MHz
+     - fixed: m_axis_tready to the packer +56.3 ps, the level's worst +52.1 ps, in mersin_srt_900 (commit 3e048e7)
+   * - DR-18
+     - A re-split of the tile's boundary budgets closes nothing, since the top
+       times each tile through its Liberty view and flat timing adds the real
+       path. The plan called every boundary path register to register, but
+       run_ready and the tile's rst_n reach the cells' clock-gate enables.
+     - serious
+     - Section 17.2 corrected. The split is given in ps (667 ps outside each
+       tile port), the same under both tile configurations, and flat timing
+       is the check of the sum.
+     - the tile's constraints under srt_tile and srt_tile_900, flat timing at
+       both periods in every mode at SS and FF
+     - fixed: +34.6 ps setup, +14.0 ps hold, every mode at SS and FF, in flat timing at 900 MHz
+   * - DR-19
+     - The tile floorplan sized its die from the synthesized cell area. About
+       0.4% more cell area at 900 MHz widens the tile by one step to
+       6,116.6 um2, over its 6,100 um2 goal, and the top to 123,669 um2, over
+       its 123,500 um2 goal.
+     - serious
+     - The release outlines are fixed inputs of both floorplans (tile
+       49.248 x 123.120 um, top 303.53 x 406.35 um), and tile utilization is
+       measured in that outline against 58% (section 15.1).
+     - die_area_um2 goals of all four configurations, tile utilization in
+       the runs table
+     - fixed: 6,063.4 and 123,341 um2 in all four runs, tile 58% placed
+   * - DR-20
+     - The constraints bounded rst_n and pmu_sleep_req at a fixed 1,250 ps,
+       and no design description clocked the testbench at 1.111 ns, so the
+       900 MHz power and drop would rest on an 800 MHz workload run.
+     - minor
+     - Both bounds follow the grade's period, and the design descriptions of
+       the grade clock the testbench at 1.111 ns (section 19).
+     - workload run of the 900 MHz configurations, power and drop of both
+       grades (Mersin-SRT power results)
+     - fixed: workload runs at 1.112 ns in both 900 MHz runs

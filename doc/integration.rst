@@ -7,8 +7,8 @@ Mersin-SRT integration notes
 
 Mersin-SRT is handed to the chip as one hard block, mersin_srt, with the eight
 sort tiles (srt_tile) and the six run buffer macros (fakeram7_256x256) placed
-inside it. The block is 303.534 x 406.35 um in the top's whole sign-off run
-(build/so/mersin_srt, layout of commit f401fb4). Its 2,054 signal pins lie on
+inside it. The block is 303.534 x 406.35 um in the top's whole sign-off runs
+(build/so/mersin_srt and build/so/mersin_srt_900, layout of commit 3e048e7). Its 2,054 signal pins lie on
 the edges given in the Mersin-SRT specification, section 15.4. Signal routing
 stays on M1 to M7, and the power grid reaches up to M9. The ports and their
 protocols are given in the Mersin-SRT specification, section 3, and in the
@@ -16,7 +16,7 @@ Mersin-SRT interface.
 
 The tiles stand in two rows at the east end of their bands, R0 in the north
 row and mirrored in the south row, so that their pins face the spine. In the
-layout of commit f401fb4 both rows start at x = 66.72 um (u_tile_0 and
+layout of commit 3e048e7 both rows start at x = 66.72 um (u_tile_0 and
 u_tile_4), and the tiles follow at a pitch of 61.248 um. A tile's 220 signal
 pins lie on M5 along its spine-facing edge. Its key pins start 4 um from the
 west corner of that edge (key_data[0] at x = 4.032 um in the tile's LEF view
@@ -37,18 +37,20 @@ results.
 The block takes three supplies, listed below. VDD_SORT feeds the tiles alone
 and is switched by the chip while the unit sleeps (section 3). The die has no
 power switches and no level shifters, since both supplies are 0.7 V and share
-VSS. The currents are the power of the top's whole sign-off run (layout of
-commit f401fb4) at the TT corner divided by 0.7 V, with each tile at the
-2.21 mW of the tile's own whole run. That power is an estimate (section 10).
+VSS. The currents are the power of the top's whole sign-off run of each grade
+(layout of commit 3e048e7) at the TT corner divided by 0.7 V, with each tile
+at the power of its own run of that grade (2.437 mW at 800 MHz, 2.737 mW at
+900 MHz). The macros count 10 mW each at 800 MHz and 11.25 mW at 900 MHz, so
+the power is an estimate (section 10).
 
-========  =======  ================  =====  ============  =====================
-net       voltage  state             bumps  feed points   current at peak
-                                                          workload
-========  =======  ================  =====  ============  =====================
-VDD       0.7 V    always on         11     90            171 mA (119.9 mW)
-VDD_SORT  0.7 V    off while asleep  10     78            25 mA (17.7 mW)
-VSS       0 V      always on         21     168           197 mA (137.6 mW)
-========  =======  ================  =====  ============  =====================
+========  =======  ================  =====  ============  =====================  =====================
+net       voltage  state             bumps  feed points   current at peak,       current at peak,
+                                                          800 MHz                900 MHz
+========  =======  ================  =====  ============  =====================  =====================
+VDD       0.7 V    always on         11     90            173 mA (121.2 mW)      194 mA (135.6 mW)
+VDD_SORT  0.7 V    off while asleep  10     78            28 mA (19.5 mW)        31 mA (21.9 mW)
+VSS       0 V      always on         21     168           201 mA (140.7 mW)      225 mA (157.5 mW)
+========  =======  ================  =====  ============  =====================  =====================
 
 2.2 Bump array
 ~~~~~~~~~~~~~~
@@ -198,24 +200,27 @@ rst_n leaves the bus running, and fab_rst_n leaves the core running.
 ~~~~~~~~~~
 
 The block has two clocks, asynchronous to each other, with no data crossing
-between them. Shift mode runs both slowly. The clocks are listed below with
-the mean clock arrival at the registers behind the ports, which the port
-budgets of section 5.2 are counted from. The arrivals come from the top's
-whole sign-off run (layout of commit f401fb4).
+between them. Shift mode runs both slowly. The core clock runs at 800 MHz or,
+in the second speed grade, at 900 MHz (section 9.3). The clocks are listed
+below with the mean clock arrival at the registers behind the ports, which
+the port budgets of section 5.2 are counted from. The arrivals come from the
+top's whole sign-off runs (layout of commit 3e048e7), and are the same in
+both grades, since one layout serves both.
 
-=======  ========  =============  ============  ==========================
-clock    period    uncertainty    mean arrival  drives
-                   setup, hold    SS, TT, FF
-=======  ========  =============  ============  ==========================
-clk      1.25 ns   38 ps, 8 ps    535, 384,     core logic of top and tiles,
-                                  298 ps        the six macros
-fab_clk  1.0 ns    30 ps, 8 ps    348, 256,     the 514 bus flops
-                                  202 ps
-shift    10 ns     38 ps, 8 ps    as above      scan shift on clk and fab_clk
-=======  ========  =============  ============  ==========================
+=======  ==================  =============  ============  ==========================
+clock    period              uncertainty    mean arrival  drives
+                             setup, hold    SS, TT, FF
+=======  ==================  =============  ============  ==========================
+clk      1.25 ns (800 MHz)   38 ps, 8 ps    539, 386,     core logic of top and tiles,
+         1.111 ns (900 MHz)                 300 ps        the six macros
+fab_clk  1.0 ns              30 ps, 8 ps    308, 227,     the 514 bus flops
+                                            180 ps
+shift    10 ns               38 ps, 8 ps    as above      scan shift on clk and fab_clk
+=======  ==================  =============  ============  ==========================
 
-The same run reads a port skew of at most 7.9 ps on clk and 7.9 ps on
-fab_clk at SS, against 62.5 ps and 50 ps.
+The 800 MHz run reads a port skew of at most 18.0 ps on clk and 10.1 ps on
+fab_clk at SS, against 62.5 ps and 50 ps. The 900 MHz run reads 18.0 ps on clk and 10.1 ps on fab_clk at SS
+against 55.6 ps and 50 ps.
 
 5.2 Port budgets
 ~~~~~~~~~~~~~~~~
@@ -237,8 +242,11 @@ scan 176, 177 (fab_clk)    500 ps               625 ps               4.0 ns
 The ports on clk are the two streams, pmu_sleep_ack, the memory test and
 status ports, scan_en and scan chains 0 to 175.
 
-rst_n and pmu_sleep_req are bounded to 1,250 ps and fab_rst_n to 1,000 ps,
-each from the pin to the first flop of its synchronizer, with no hold check.
+The budgets are the same in both speed grades, since the neighbours'
+clock-to-output and wires do not scale with the core clock. rst_n and
+pmu_sleep_req are bounded to one core period (1,250 ps at 800 MHz and
+1,111 ps at 900 MHz) and fab_rst_n to 1,000 ps, each from the pin to the
+first flop of its synchronizer, with no hold check.
 The modes are set by case analysis (Mersin-SRT specification, section 4.3).
 Func holds scan_en at 0, shift holds it at 1, and tiles_off holds scan_en at
 0 and sets the clamps.
@@ -254,7 +262,7 @@ state or by the memory test. Its pins lie on M7 along the middle 80% of the
 north edge (fab_in, fab_clk, fab_rst_n) and of the south edge (fab_out).
 
 The crossing is listed below. The stage and cell counts come from
-``make check-bus`` on the layout of commit f401fb4.
+``make check-bus`` on the layout of commit 3e048e7.
 
 ===================================  ================================================
 item                                 value
@@ -263,9 +271,9 @@ register stages, north to south      2 (one in each interface strip), 257 flops 
 neighbour's budget                   4 fabric cycles, of which the block takes 2
 boundary cycles                      450 ps of the 1,000 ps period outside the block
                                      at fab_in and at fab_out, 520 ps inside
-cells on the bus paths               2,403, of which 514 registers
-cells by region                      spine 1,136, edge strips 521, channels 543,
-                                     west ends of the bands 203
+cells on the bus paths               2,639, of which 514 registers
+cells by region                      spine 1,390, edge strips 583, channels 456,
+                                     west ends of the bands 210
 supply of every bus cell             VDD, so the bus runs while the tiles are off
 ===================================  ================================================
 
@@ -326,9 +334,9 @@ bist_done falls within 2 clk cycles and rises again within 3,000 clk cycles.
 The test itself takes about 2,600 cycles (Mersin-SRT specification, section
 14), and it overwrites every slot of the run buffer. The testbench's bist run
 passes on the RTL and in every gate-level run of the synthesized and the final
-netlist of the top's whole sign-off run (layout of commit f401fb4). In that
-run the test ends 2,566 cycles after its start, both with the tiles on and
-with them off. The same run plants a stuck bit in the macro model, which the
+netlist of the top's whole sign-off runs (layout of commit 3e048e7). In those
+runs the test ends 2,566 cycles after its start, both with the tiles on and
+with them off. The same runs plant a stuck bit in the macro model, which the
 testbench catches (first in its backpressure run), and in the bist run of
 that fault the test ends with bist_fail at 1.
 
@@ -342,8 +350,8 @@ that fault the test ends with bist_fail at 1.
 ``build/views/<level>/``, where the level is mersin_srt or srt_tile. The views
 are listed below by kind, with the mode and the corner (slow, typical, fast)
 in the names that carry them. The tile's views take the modes func and shift,
-and the top's func, shift and tiles_off. In the build of commit f401fb4 the
-target wrote 14 files for the tile and 24 for the top, with the names below.
+and the top's func, shift and tiles_off. In the build of commit 3e048e7 the
+target wrote 20 files for the tile and 33 for the top, with the names below.
 
 =================  ======================================  ==============================================
 view               names                                   content
@@ -357,9 +365,9 @@ Liberty            ``srt_tile_<corner>.lib``,              timing model of the t
                    ``mersin_srt_<mode>_<corner>.lib``      of the top at each mode and corner
 Verilog netlist    ``<level>.v``, ``<level>.pg.v``         final netlist, without and with supply pins
 SPEF               ``<level>.spef``                        parasitics of the final routing
-SDC                ``<level>_<mode>_<corner>.sdc``         constraints of each mode and corner, with the
-                                                           port delays as numbers against the clock
-                                                           edges at the ports
+SDC                ``<level>_<grade>_<mode>_<corner>``     constraints of each speed grade (800 or 900),
+                   ``.sdc``                                mode and corner, with the port delays as
+                                                           numbers against the clock edges at the ports
 UPF                ``mersin_srt.upf``                      power domains, supply states and clamps
 =================  ======================================  ==============================================
 
@@ -382,13 +390,39 @@ extraction serves every corner, since the kit gives one set of RC rules.
 ========  ======  =======  =====  ========================================
 view      corner  voltage  temp.  used for
 ========  ======  =======  =====  ========================================
-slow      SS      0.63 V   100 C  setup at 800 MHz and 1 GHz
+slow      SS      0.63 V   100 C  setup at 800 or 900 MHz and 1 GHz
 typical   TT      0.70 V   25 C   power, static drop and clock slew
 fast      FF      0.77 V   0 C    hold
 ========  ======  =======  =====  ========================================
 
 All paths are timed with 5% early and late derates. The macros take 10%,
 since their single timing view stands for every corner (section 10).
+
+9.3 Speed grades
+~~~~~~~~~~~~~~~~
+
+One layout serves both speed grades (Mersin-SRT specification, section 19),
+so every view but the SDC serves both. The GDS, LEF abstracts, netlists and
+SPEF are one set. The Liberty views hold arcs alone, which the clock's period
+does not move, so one view of each mode and corner serves both grades. The
+SDC differs in the core clock's period and in the bound on rst_n and
+pmu_sleep_req, and is written for each grade. The views and the constraints
+of the repository serve the grades as below.
+
+================================  ===================================  ===================================
+item                              800 MHz                              900 MHz
+================================  ===================================  ===================================
+GDS, LEF, netlists, SPEF, UPF     one set for both grades              one set for both grades
+Liberty of the top and the tile   one view a mode and corner           the same views
+numeric SDC of the views          ``<level>_800_<mode>_<corner>.sdc``  ``<level>_900_<mode>_<corner>.sdc``
+SDC of the repository             ``constraints/*_<mode>.sdc``,        the same files with the variable
+                                  grade 800 (the default)              grade set to 900
+sign-off configurations           ``signoff/srt_tile.toml``,           ``signoff/srt_tile_900.toml``,
+                                  ``signoff/mersin_srt.toml``          ``signoff/mersin_srt_900.toml``
+================================  ===================================  ===================================
+
+``make check-model`` times every port of the top with each Liberty view
+against the routed netlist, under the numeric SDC of each grade.
 
 10. Estimates
 -------------
@@ -401,37 +435,36 @@ figure                            what is estimated
 ================================  ===========================================================
 timing of paths at a macro pin    the typical view stands in at SS and FF, with a derate of 10%
                                   in place of 5%, and the macros' 50 ps hold at all corners
-power of the top                  each macro counts with the 10 mW that the sign-off
-                                  configuration sets, added to the 2.3 mW that its typical
+power of the top                  each macro counts with the 10 mW (11.25 mW at 900 MHz) that
+                                  the sign-off configuration sets, added to what its typical
                                   view gives at the workload's activity
-static drop on VDD and VSS        rests on that power, 74.1 mW of the 119.9 mW on VDD
+static drop on VDD and VSS        rests on that power, 74.0 mW of the 121.2 mW on VDD at
+                                  800 MHz and 83.2 mW of the 135.6 mW at 900 MHz
 currents of section 2.1           rest on the same power
 DRC and LVS of the top            the macros are taken as their LEF pins
 ================================  ===========================================================
 
-The power figures come from the top's whole sign-off run (layout of commit
-f401fb4). Its power is read at the TT corner from the activity of the
-testbench's workload run, without cell delays, so glitch power is left out.
+The power figures come from the top's whole sign-off runs (layout of commit
+3e048e7). Their power is read at the TT corner from the activity of the
+testbench's workload run at each grade's period, without cell delays, so
+glitch power is left out.
 
 11. Open items
 --------------
 
-Both levels end their whole sign-off runs on the layout of commit f401fb4
-with SIGNOFF PASS, and nothing stands open in them. The items below stay
-open or weak after those runs and the project's own checks of the same
-layouts.
+The four whole sign-off runs on the layout of commit 3e048e7 end with SIGNOFF
+PASS, and nothing stands open in them. The items below stay weak after those
+runs and the project's own checks of the same layout.
 
 ==========================================  ==============================================================
 item                                        state
 ==========================================  ==============================================================
-hold margin at FF                           +9.3 ps in the top's sign-off (a run buffer write register
-                                            into the macro of bank 1, lane 0), +12.7 ps in the tile's
 reset synchronizer flops                    four, off the scan chains
-mutant survivors                            three in the top's sign-off run (a merge node's
-                                            skid_empty, the memory test's fail_seen, the packer's
-                                            needs_next), 28 of 30 caught and 19 of 20 in control
-DRC                                         the deck ran on 255 of the top's 1,271 windows and on 36
-                                            of the tile's 65
+mutant survivors                            three in the top's runs (a merge node's skid_empty, the
+                                            memory test's fail_seen, the packer's needs_next), 28 of 30
+                                            caught and 19 of 20 in control, in both grades
+DRC                                         the deck ran on 255 of the top's 1,271 windows and on a
+                                            sample of the tile's
 LVS                                         the kit has no LVS deck, so metal and vias were traced to
                                             the cells' pins and no device was extracted
 capture of scan patterns                    neither generated nor simulated (section 7)

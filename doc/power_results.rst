@@ -5,27 +5,33 @@ Mersin-SRT static drop and power-off results
 1. Runs
 -------
 
-Both results rest on the last whole sign-off run of each level and on the
-project's own power-off simulation. The runs are listed below, and every
-figure of this document names its run by the name in the first column. A new
-run replaces its row here and the figures that cite it.
+Both results rest on the whole sign-off runs of each level in each speed
+grade and on the project's own power-off simulation. The runs are listed
+below, and every figure of this document names its run by the name in the
+first column. A new run replaces its row here and the figures that cite it.
 
-=================  ==================================  ==========================  =====================================
-run                made by                             design                      result
-=================  ==================================  ==========================  =====================================
-top sign-off       whole sign-off run of mersin_srt,   layout of commit f401fb4    SIGNOFF PASS, ir check passes
-                   build/so/mersin_srt
-tile sign-off      whole sign-off run of srt_tile,     layout of commit f401fb4    SIGNOFF PASS
-                   build/so/srt_tile
-drop sum           ``make check-ir-sum`` on the two    as above                    PASS
-                   runs above
-power-off run      ``make verify-power-off`` into      RTL of commit 7f13301,      POWER OFF PASS
-                   build/docs/verify                   work tree at f401fb4
-drop maps          ``make drop-maps`` on the two       as above                    five pictures in section 3.5
-                   sign-off runs
-clamp check        ``make check-tile-outputs`` in      layout of commit f401fb4    PASS (872 of 872 outputs clamped as
-                   ``make signoff``, build/checks                                  specified)
-=================  ==================================  ==========================  =====================================
+=====================  ==================================  ==========================  =====================================
+run                    made by                             design                      result
+=====================  ==================================  ==========================  =====================================
+top sign-off           whole sign-off run of mersin_srt,   layout of commit 3e048e7    SIGNOFF PASS, ir check passes
+                       build/so/mersin_srt (800 MHz)
+top sign-off 900       whole sign-off run of               as above                    SIGNOFF PASS, ir check passes
+                       mersin_srt_900, build/so/
+                       mersin_srt_900 (900 MHz)
+tile sign-off          whole sign-off run of srt_tile,     as above                    SIGNOFF PASS
+                       build/so/srt_tile (800 MHz)
+tile sign-off 900      whole sign-off run of               as above                    SIGNOFF PASS
+                       srt_tile_900, build/so/
+                       srt_tile_900 (900 MHz)
+drop sum               ``make check-ir-sum`` on the runs   as above                    PASS in both grades
+                       of each grade
+power-off run          ``make verify-power-off`` into      RTL of commit 7f13301,      POWER OFF PASS
+                       build/docs/verify                   work tree at 3e048e7
+drop maps              ``make drop-maps`` on the four      as above                    ten pictures in section 3.5
+                       sign-off runs
+clamp check            ``make check-tile-outputs``,        layout of commit 3e048e7    PASS (872 of 872 outputs clamped as specified)
+                       build/checks
+=====================  ==================================  ==========================  =====================================
 
 2. Power
 --------
@@ -34,39 +40,43 @@ clamp check        ``make check-tile-outputs`` in      layout of commit f401fb4 
 ~~~~~~~~~~~~
 
 The drop is taken at the power of the peak workload (Mersin-SRT
-specification, section 17.3). Sign-off reads it at the TT corner (0.70 V, 25
-C) from the activity of the testbench's workload run, which sends one job of
-11 full runs of random keys at the full input rate. In the top sign-off that
-run took 3,575 beats in and gave 3,575 out in 4,005 clk cycles, at 640
-records per 1000 cycles. The activity is averaged over the whole run of
-5,008 ns, which includes the filling of the first run and the drain after the
-last input beat.
+specification, section 17.3) of each grade. Sign-off reads it at the TT
+corner (0.70 V, 25 C) from the activity of the testbench's workload run, which
+sends one job of 11 full runs of random keys at the full input rate, with clk
+at the grade's period. That run takes 3,575 beats in and gives 3,575 out in
+4,005 clk cycles, at 640 records per 1000 cycles in both grades. The activity
+is averaged over the whole run, 5,008 ns at 800 MHz and 4,455 ns at 900 MHz,
+which includes the filling of the first run and the drain after the last
+input beat.
 
 2.2 Power by supply
 ~~~~~~~~~~~~~~~~~~~
 
 The power that each supply carries is listed below. The top's own cells and
-the macros' views come from the top sign-off, the tiles from the tile
-sign-off, and each macro counts with a further 10 mW that the sign-off
-configuration sets.
+the macros' views come from the top sign-off of the grade, the tiles from the
+tile sign-off of the grade, and each macro counts with a further 10 mW at
+800 MHz and 11.25 mW at 900 MHz, as the sign-off configurations set.
 
-==========================  ========  =========  ==============
-part                        supply    power      run
-==========================  ========  =========  ==============
-top cells                   VDD       45.8 mW    top sign-off
-six macros, typical view    VDD       14.1 mW    top sign-off
-six macros, 10 mW each      VDD       60.0 mW    configuration
-total on VDD                VDD       119.9 mW   sum
-eight tiles, 2.210 mW each  VDD_SORT  17.7 mW    tile sign-off
-total on VSS                VSS       137.6 mW   top sign-off
-==========================  ========  =========  ==============
+==========================  ========  =============  =============  ==================
+part                        supply    800 MHz        900 MHz        run
+==========================  ========  =============  =============  ==================
+top cells                   VDD       47.1 mW        52.4 mW        top sign-off
+six macros, typical view    VDD       14.0 mW        15.7 mW        top sign-off
+six macros, set power       VDD       60.0 mW        67.5 mW        configuration
+total on VDD                VDD       121.2 mW       135.6 mW       sum
+eight tiles                 VDD_SORT  19.5 mW        21.9 mW        tile sign-off
+                                      (2.437 each)   (2.737 each)
+total on VSS                VSS       140.7 mW       157.5 mW       top sign-off
+==========================  ========  =============  =============  ==================
 
-The top's cells split into 6.5 mW of clock tree, 20.1 mW of sequential and
-19.2 mW of combinational power (top sign-off).
-
-Within a tile, 2.210 mW splits into 1.08 mW internal, 1.13 mW switching and
-0.004 mW leakage power, of which 0.47 mW is the tile's clock tree (tile
-sign-off).
+At 800 MHz the top's cells split into 6.6 mW of clock tree, 20.2 mW of
+sequential and 20.4 mW of combinational power, and at 900 MHz into 7.4 mW,
+22.5 mW and 22.5 mW (top sign-off runs). A tile's 2.437 mW at 800 MHz splits
+into 1.14 mW internal, 1.28 mW switching and 0.014 mW leakage power, of which
+0.52 mW is its clock tree, and its 2.737 mW at 900 MHz into 1.28 mW, 1.44 mW
+and 0.014 mW, with 0.58 mW of clock tree (tile sign-off runs). From 800 to
+900 MHz the top's power rose by 12.0% and a tile's by 12.3%, a little under
+the ratio of the clocks (12.5%), since leakage does not scale.
 
 2.3 Estimates
 ~~~~~~~~~~~~~
@@ -74,16 +84,17 @@ sign-off).
 The figures of this document are estimates in the respects below. None of
 them was measured another way.
 
-* The macros have a typical view only. Their 74.1 mW (60 of it set by the
-  configuration) is 62% of the power on VDD, so the drop on VDD and VSS is an
-  estimate for as long as the macro power is.
+* The macros have a typical view only. Their power (74.0 mW at 800 MHz, of
+  which the configuration sets 60 mW) is most of the power on VDD, so the
+  drop on VDD and VSS is an estimate for as long as the macro power is.
 * Activity comes from a simulation without cell delays, so glitch power is
   left out.
 * Power and drop are read at TT alone. No figure was taken at SS or FF.
 * Each feed point on M9 is an ideal source in the top, and each of the tile's
-  38 pin shapes on M6 an ideal source in the tile. The drop of the bumps, the
+  pin shapes on M6 an ideal source in the tile. The drop of the bumps, the
   package and the board is not included.
-* In the top, each tile counts with the 2.21 mW of the tile sign-off.
+* In the top, each tile counts with the power of the tile sign-off of the
+  same grade.
 
 3. Static drop
 --------------
@@ -91,12 +102,12 @@ them was measured another way.
 3.1 Limits
 ~~~~~~~~~~
 
-The limit is 3% of 0.7 V at 1.25 times peak power. Static drop on a resistive
-grid is linear in the load currents, so the limit equals 2.4% at the peak
-workload. The drops of the two levels add, and the 2.4% is split between them
-as below (Mersin-SRT specification, section 17.3). Each level's sign-off
-holds its own drop to its share, and ``make check-ir-sum`` holds the sum of
-each supply to 2.4%.
+The limit is 3% of 0.7 V at 1.25 times peak power, in both grades. Static
+drop on a resistive grid is linear in the load currents, so the limit equals
+2.4% at the peak workload. The drops of the two levels add, and the 2.4% is
+split between them as below (Mersin-SRT specification, section 17.3). Each
+level's sign-off holds its own drop to its share, and ``make check-ir-sum``
+holds the sum of each supply to 2.4% in each grade.
 
 =====  ==================  ========================
 level  at peak workload    at 1.25 times peak
@@ -110,28 +121,31 @@ sum    2.4% (16.8 mV)      3.0% (21.0 mV)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst static drop of each supply at the workload's power is listed below,
-for each level and summed. The top's figures come from the top sign-off, the
-tile's from the tile sign-off and the sum from the drop sum. VDD does not
-enter the tile.
+for each level and summed, in each grade. The top's figures come from the
+top sign-off of the grade, the tile's from the tile sign-off of the grade and
+the sum from the drop sum. VDD does not enter the tile.
 
-========  =================  =================  =================  ======
-supply    top                tile               sum                limit
-========  =================  =================  =================  ======
-VDD       1.198% (8.39 mV)   none               1.198% (8.39 mV)   2.4%
-VDD_SORT  0.128% (0.90 mV)   0.048% (0.338 mV)  0.176% (1.23 mV)   2.4%
-VSS       1.070% (7.49 mV)   0.049% (0.345 mV)  1.119% (7.83 mV)   2.4%
-========  =================  =================  =================  ======
+=====  ========  =================  =================  =================  ======
+grade  supply    top                tile               sum                limit
+=====  ========  =================  =================  =================  ======
+800    VDD       1.171% (8.20 mV)   none               1.171% (8.20 mV)   2.4%
+800    VDD_SORT  0.141% (0.99 mV)   0.067% (0.469 mV)  0.208% (1.46 mV)   2.4%
+800    VSS       1.072% (7.50 mV)   0.073% (0.512 mV)  1.145% (8.01 mV)   2.4%
+900    VDD       1.307% (9.15 mV)   none               1.307% (9.15 mV)   2.4%
+900    VDD_SORT  0.158% (1.11 mV)   0.075% (0.527 mV)  0.234% (1.64 mV)   2.4%
+900    VSS       1.203% (8.42 mV)   0.082% (0.575 mV)  1.286% (9.00 mV)   2.4%
+=====  ========  =================  =================  =================  ======
 
-Every supply is within its level's share and within the sum. The worst, VDD,
-uses 50% of the 2.4%. The drop sum printed::
+Every supply is within its level's share and within the sum in both grades.
+The worst, VDD at 900 MHz, uses 54% of the 2.4%. The drop sum printed, for
+the 900 MHz grade::
 
-    ir: mersin_srt at 137.6 mW on the run test=workload, mode func, corner TT
-    ir: srt_tile at 2.21 mW on the run test=workload, mode func, corner TT
+    ir: mersin_srt_900 at 157.5 mW on the run test=workload, mode func, corner TT
+    ir: srt_tile_900 at 2.737 mW on the run test=workload, mode func, corner TT
     ir: limit 2.40 % at the workload's power (3 % at 1.25 times peak)
-       net        mersin_srt    srt_tile         sum
-       VDD             1.198       0.000       1.198
-       VDD_SORT        0.128       0.048       0.176
-       VSS             1.070       0.049       1.119
+       VDD             1.307       0.000       1.307
+       VDD_SORT        0.158       0.075       0.234
+       VSS             1.203       0.082       1.286
     PASS ir sum: every supply within 2.4 % at the workload's power
 
 3.3 Drop at 1.25 times peak
@@ -143,29 +157,32 @@ of a resistive grid with fixed supply points, whose every node drop is linear
 in the load currents, and the currents scale with the power at a fixed
 voltage.
 
-========  =================  =================  =================  ======
-supply    top                tile               sum                limit
-========  =================  =================  =================  ======
-VDD       1.498% (10.49 mV)  none               1.498% (10.49 mV)  3.0%
-VDD_SORT  0.160% (1.12 mV)   0.060% (0.423 mV)  0.220% (1.54 mV)   3.0%
-VSS       1.337% (9.36 mV)   0.062% (0.431 mV)  1.399% (9.79 mV)   3.0%
-========  =================  =================  =================  ======
+=====  ========  =================  =================  =================  ======
+grade  supply    top                tile               sum                limit
+=====  ========  =================  =================  =================  ======
+800    VDD       1.463% (10.24 mV)  none               1.463% (10.24 mV)  3.0%
+800    VDD_SORT  0.176% (1.23 mV)   0.084% (0.586 mV)  0.260% (1.82 mV)   3.0%
+800    VSS       1.340% (9.38 mV)   0.091% (0.640 mV)  1.431% (10.02 mV)  3.0%
+900    VDD       1.634% (11.43 mV)  none               1.634% (11.43 mV)  3.0%
+900    VDD_SORT  0.198% (1.39 mV)   0.094% (0.659 mV)  0.292% (2.04 mV)   3.0%
+900    VSS       1.504% (10.53 mV)  0.103% (0.719 mV)  1.607% (11.25 mV)  3.0%
+=====  ========  =================  =================  =================  ======
 
 3.4 Worst nodes
 ~~~~~~~~~~~~~~~
 
-The node of the worst drop on each supply, and the mean drop over all nodes
-that the solver gives, are listed below.
+The node of the worst drop on each supply is listed below. It is the same
+node in both grades.
 
-=====  ========  ===================================  =================  =========  ==============
-level  supply    worst node                           at (um)            mean drop  run
-=====  ========  ===================================  =================  =========  ==============
-top    VDD       clkbuf_leaf_297_clk, spine           65.88, 259.47      3.59 mV    top sign-off
-top    VDD_SORT  u_tile_1                             152.592, 332.42    0.58 mV    top sign-off
-top    VSS       u_run_buffer.u_bank1_lane1.u_macro   196.375, 203.136   2.06 mV    top sign-off
-tile   VDD_SORT  clkbuf_leaf_1_clk                    22.302, 46.98      0.0175 mV  tile sign-off
-tile   VSS       clkbuf_leaf_7_clk                    21.762, 80.19      0.0175 mV  tile sign-off
-=====  ========  ===================================  =================  =========  ==============
+=====  ========  ===================================  =================  ==================
+level  supply    worst node                           at (um)            run
+=====  ========  ===================================  =================  ==================
+top    VDD       clkbuf_6_26__f_clk, west end         67.284, 147.15     top sign-off
+top    VDD_SORT  u_tile_1                             152.592, 332.42    top sign-off
+top    VSS       u_run_buffer.u_bank1_lane2.u_macro   282.875, 203.136   top sign-off
+tile   VDD_SORT  clkbuf_1_0__f_clk                    26.46, 44.28       tile sign-off
+tile   VSS       clkbuf_0_clk, beside the clk pin     25.758, 0.27       tile sign-off
+=====  ========  ===================================  =================  ==================
 
 3.5 Drop maps
 ~~~~~~~~~~~~~
@@ -177,48 +194,76 @@ which stands at the top of its scale. Macros and tiles are filled with the
 drop at their own supply node, and grey marks area without a node of that
 supply. In the top's maps the bump pads of the supply are outlined in blue.
 North is up. ``make drop-maps`` draws the maps with ``flow/drop_map.py`` and
-refuses a run whose layout is no longer the one in the build.
+refuses a run whose layout is no longer the one in the build. The maps of the
+900 MHz grade follow those of 800 MHz and look alike, since the currents
+scale nearly alike.
 
 .. figure:: drop_top_vdd.png
    :width: 400
 
-   VDD in the top (top sign-off, layout of commit f401fb4). The drop is
-   largest at the west end of the spine's north interface strip, beside the
-   spine-facing corner of u_tile_0 (8.39 mV at clkbuf_leaf_297_clk), and
-   around the macros of the spine (up to 8.15 mV at the macro of bank 1,
-   lane 0). The M9 power straps over the tile bands carry VDD_SORT, so the
-   edge strips take VDD from the west end of each band and, through the
-   channels, from the spine. The north edge strip reaches 6.91 mV.
+   VDD in the top (top sign-off, 800 MHz, layout of commit 3e048e7). The drop
+   is largest around the run buffer macros of the spine and along the north
+   edge strip, which takes VDD from the west end of its band and, through
+   the channels, from the spine, since the M9 straps over the tile bands
+   carry VDD_SORT. The worst node (8.19 mV) is clkbuf_6_26__f_clk beside the
+   spine-facing corner of u_tile_4.
 
 .. figure:: drop_top_vss.png
    :width: 400
 
-   VSS in the top (top sign-off, layout of commit f401fb4). The six macros
-   and the stream logic at the west end of the spine carry the largest drop
-   (7.49 mV at the macro of bank 1, lane 1).
+   VSS in the top (top sign-off, 800 MHz, layout of commit 3e048e7). The six
+   macros and the stream logic at the west end of the spine carry the
+   largest drop (7.50 mV at the macro of bank 1, lane 2).
 
 .. figure:: drop_top_vdd_sort.png
    :width: 400
 
-   VDD_SORT in the top (top sign-off, layout of commit f401fb4), at the
-   supply pins of each tile. The drop runs from 0.58 mV at u_tile_7 to
-   0.90 mV at u_tile_1 and is highest in the two western tiles of the north
-   row.
+   VDD_SORT in the top (top sign-off, 800 MHz, layout of commit 3e048e7), at
+   the supply pins of each tile. The worst is 0.99 mV at u_tile_1.
 
 .. figure:: drop_tile_vdd_sort.png
    :width: 240
 
-   VDD_SORT in the tile (tile sign-off, layout of commit f401fb4). The grid
-   itself drops little (0.0175 mV on average). The worst nodes are the
-   buffers of the tile's clock tree in its middle column (0.338 mV at
-   clkbuf_leaf_1_clk), and 108 of the 47,096 nodes drop more than 0.2 mV.
+   VDD_SORT in the tile (tile sign-off, 800 MHz, layout of commit 3e048e7).
+   The worst node is a buffer of the tile's clock tree (0.469 mV at
+   clkbuf_1_0__f_clk).
 
 .. figure:: drop_tile_vss.png
    :width: 240
 
-   VSS in the tile (tile sign-off, layout of commit f401fb4). The pattern
-   follows that of VDD_SORT, with the worst drop (0.345 mV) at a leaf buffer
-   of the clock tree.
+   VSS in the tile (tile sign-off, 800 MHz, layout of commit 3e048e7), with
+   the worst drop (0.512 mV) at the clock's root buffer beside the clk pin.
+
+.. figure:: drop_top_900_vdd.png
+   :width: 400
+
+   VDD in the top (top sign-off 900, layout of commit 3e048e7). The pattern
+   is that of 800 MHz. The worst node (9.15 mV) is now the macro of bank 1,
+   lane 0.
+
+.. figure:: drop_top_900_vss.png
+   :width: 400
+
+   VSS in the top (top sign-off 900, layout of commit 3e048e7), with the
+   worst drop (8.42 mV) at the macro of bank 1, lane 2.
+
+.. figure:: drop_top_900_vdd_sort.png
+   :width: 400
+
+   VDD_SORT in the top (top sign-off 900, layout of commit 3e048e7). The
+   worst is 1.11 mV at u_tile_1.
+
+.. figure:: drop_tile_900_vdd_sort.png
+   :width: 240
+
+   VDD_SORT in the tile (tile sign-off 900, layout of commit 3e048e7), with
+   the worst drop (0.527 mV) at clkbuf_1_0__f_clk.
+
+.. figure:: drop_tile_900_vss.png
+   :width: 240
+
+   VSS in the tile (tile sign-off 900, layout of commit 3e048e7), with the
+   worst drop (0.575 mV) at clkbuf_0_clk.
 
 4. Power-off simulation
 -----------------------

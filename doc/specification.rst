@@ -9,7 +9,8 @@ Mersin-SRT is the record-sort unit of a storage offload accelerator. It sorts
 100-byte records by their leading 10-byte key. Records arrive packed on a
 512-bit AXI4-Stream input and leave on a 512-bit AXI4-Stream output as sorted
 runs of at most 208 records. The unit is built in ASAP7 for a core clock of
-800 MHz at the SS corner (0.63 V, 100 C).
+800 MHz at the SS corner (0.63 V, 100 C), and in a second speed grade at
+900 MHz (section 19).
 
 Data passes through the unit in five steps:
 
@@ -87,7 +88,7 @@ and the outcome of competing requests are given in the Mersin-SRT interface.
 ================  ===  =====  =======  ==============================================
 port              dir  width  clock    function
 ================  ===  =====  =======  ==============================================
-clk               in   1               core clock, 800 MHz
+clk               in   1               core clock, 800 or 900 MHz
 rst_n             in   1      async    core reset, active low
 fab_clk           in   1               fabric clock, 1 GHz
 fab_rst_n         in   1      async    bus pipeline reset, active low
@@ -164,7 +165,8 @@ runs both slowly. No data crosses between clk and fab_clk.
 clock    port           period            uncertainty   drives
                                           setup, hold
 =======  =============  ================  ============  ===========================
-clk      clk            1.25 ns           38 ps, 8 ps   all core logic, top and tiles
+clk      clk            1.25 ns, 1.111    38 ps, 8 ps   all core logic, top and tiles
+                        ns at 900 MHz
 fab_clk  fab_clk        1.0 ns            30 ps, 8 ps   the bus pipeline only
 shift    clk, fab_clk   10 ns (100 MHz)   38 ps, 8 ps   scan shift
 =======  =============  ================  ============  ===========================
@@ -751,7 +753,10 @@ record Top floorplan and static drop estimate.
 utilization and an aspect of 2.5 that gave about 52 x 130 um (6,760 um2). The
 tile floorplan at 26 cells a row counts 19,614 cells with 5,163 flops, which
 take 3,302 um2 once the flops are swapped for their scan twins. Sized for 58%
-once placed, at an aspect of 2.5, the tile is 49.25 x 123.12 um.
+once placed, at an aspect of 2.5, the tile is 49.25 x 123.12 um. From release
+1.1 on, this outline (49.248 x 123.120 um) and the die below (303.53 x
+406.35 um) are fixed inputs of the floorplans, shared by both speed grades
+(section 19), and tile utilization is measured in that outline against 58%.
 
 **Lanes.** The macro fakeram7_256x256 is 33.25 um wide and 84.0 um tall, with
 all 523 signal pins on its left edge on M4. A lane is two macros facing a
@@ -946,6 +951,7 @@ that each clock leaves after uncertainty is listed below.
 clock    period    setup uncertainty   left for the path
 =======  ========  ==================  ==================
 clk      1,250 ps  38 ps               1,212 ps
+clk 900  1,111 ps  38 ps               1,073 ps
 fab_clk  1,000 ps  30 ps               970 ps
 shift    10 ns     38 ps               9,962 ps
 =======  ========  ==================  ==================
@@ -974,16 +980,21 @@ fab_out                         450 ps          520 ps
 scan_in 176, 177 on fab_clk     500 ps          470 ps
 scan_out 176, 177 on fab_clk    625 ps          345 ps
 all top ports, shift mode       4.0 ns          5.96 ns
-tile inputs                     750 ps (60%)    462 ps
-tile outputs                    750 ps (60%)    462 ps
+tile inputs                     667 ps          545 ps, 406 ps at 900 MHz
+tile outputs                    667 ps          545 ps, 406 ps at 900 MHz
 ==============================  ==============  ===================
 
-Paths between the top and a tile run from register to register, so each side
-of the tile's pins is given 40% of the period (500 ps) and the remaining 20%
-covers the wires and the skew between the top's and the tile's clocks. The
-tile's constraints hold its own side to 40% by giving the outside 60% of the
-period on each input and output. The top is timed against the tile's Liberty
-views, and flat timing of the whole die checks the sum.
+The top's port budgets are given in ps and are the same in both speed grades,
+since the neighbours' clock-to-output and wires do not scale with the core
+clock. Most paths between the top and a tile run from register to register,
+but not all of them. run_ready and the tile's rst_n also reach the enables of
+the cells' clock gates, whose clocks arrive about 120 ps ahead of the tile's
+flops. The tile's constraints give the outside of every tile port 667 ps in
+both grades, which is 60% of the 900 MHz period, so that one tile layout
+meets both tile configurations with one boundary. The split closes nothing by
+itself. The top is timed against the tile's Liberty views, and flat timing of
+the whole die at both periods, in every mode at the slow and fast corners, is
+the check of the sum.
 
 17.3 Static drop
 ~~~~~~~~~~~~~~~~
@@ -991,7 +1002,7 @@ views, and flat timing of the whole die checks the sum.
 The static drop limit is 3% at 1.25 times peak power. Static drop is linear in
 current. This equals 3 / 1.25 = 2.4% at peak power. Peak power is the
 full-rate workload of random keys with every row inserting, with each macro
-counted as 10 mW. Drops of the two levels add. The 2.4% is therefore shared
+counted as 10 mW (11.25 mW at 900 MHz). Drops of the two levels add. The 2.4% is therefore shared
 out as below.
 
 =====  =============  ==============  =================================
@@ -1009,9 +1020,11 @@ The insertion path of the tile is the longest of the design (section 8.2). If
 a cell's gate enable is taken from its compare result, the path ends at the
 gate, whose clock arrives ahead of the cell's flops, and it loses that
 insertion delay. run_ready is the one tile input that does not end in a
-register. It drives the shift of the unloading row, about 2,340 flops, within
-the 462 ps left inside the tile. The macros need 50 ps of hold on all inputs
-at all corners.
+register. It drives the shift of the unloading row, about 2,340 flops, and the
+enables of the cells' clock gates, within the time left inside the tile. The
+gating check at those enables is the tile's worst path at both grades, and
+the layout's path lists report it beside the register paths. The macros need
+50 ps of hold on all inputs at all corners.
 
 17.5 Other targets
 ~~~~~~~~~~~~~~~~~~
@@ -1086,3 +1099,46 @@ The first synthesis, the tile layout and the top floorplan have run, and the
 figures that they gave are marked where they appear. The other figures of
 this specification are design values and first estimates, and measured
 figures are recorded with the runs that give them.
+
+19. Speed grades
+----------------
+
+Release 1.0 was signed off at 800 MHz, for the DDR5-6400 controller. Release
+1.1 adds a 900 MHz grade for the DDR5-7200 controller, whose clock is
+1.111 ns. One layout serves both grades. Synthesis and layout close both
+levels at 1.111 ns, and the same netlists, DEF and GDS are signed off under
+four configurations: srt_tile and mersin_srt at 800 MHz, and srt_tile_900
+and mersin_srt_900 at 900 MHz. The 900 MHz top takes its tile's figures from
+the 900 MHz tile run.
+
+The differences between the grades are listed below.
+
+==================================  ==================  ==================
+item                                800 MHz             900 MHz
+==================================  ==================  ==================
+clk period at SS                    1.25 ns             1.111 ns
+rst_n and pmu_sleep_req bound       1,250 ps            1,111 ps
+run buffer macro power              10 mW               11.25 mW
+workload and testbench clock        1.25 ns             1.111 ns
+records per second (640 a kcycle)   512 million         576 million
+==================================  ==================  ==================
+
+Everything else is shared. The fabric clock stays at 1 GHz and shift at
+100 MHz, with the same uncertainties, corners and three modes. The port
+budgets stay in ps (input 500, output 625, bus 450, the tile's boundary 667),
+as do the outlines, channels, routing layers, scan rules and the SLVT share
+of at most 35% of each level's cells. The drop limit stays 3% at 1.25 times
+peak power, shared 2.0% to the top and 0.4% to the tile. The throughput goal
+stays 640 records per 1000 cycles, so the record rate scales with the clock.
+
+The macro power scales with its access rate. Each grade's power and drop
+come from the workload run at its own period, since the same activity a cycle
+draws more current at the faster clock.
+
+The constraints take the grade as a variable beside the mode (grade, 800 by
+default), so that one file gives both periods. The bounds on rst_n and
+pmu_sleep_req follow the core period. The insertion stays one cycle. At
+1.111 ns every full-cycle path loses 139 ps, and the paths that bind are the
+gating check at the cells' clock-gate enables in the tile (section 17.4) and
+m_axis_tready into the packer's entry registers in the top. Both close by
+physical means (run record Speed grade of 900 MHz).
