@@ -347,7 +347,7 @@ The simulation leaves the following unchecked:
 
 * It runs the RTL and not the routed netlist, and it does not read the UPF.
   The clamps are checked in the layout instead by the clamp check, which
-  passes on the layout of commit f401fb4: each of the 872 tile outputs
+  passes on the layout of commit 3e048e7: each of the 872 tile outputs
   drives one AND clamp on VDD, outside the tiles. On the layout before it
   (commit 6977ae0) the check failed, since hold repair had put a delay cell
   ahead of the clamp of u_tile_6/run_key[76] (run record Top closure).
@@ -359,33 +359,38 @@ The simulation leaves the following unchecked:
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tiles_off mode times the top with the clamps set and scan_en at 0. Its
-slack items in the top sign-off are listed below, in ps. Every item passes,
-and the mode's clock, electrical, constraint and crossing items pass as well.
+slack items in the top sign-off runs of both grades are listed below, in ps.
+Every item passes, and the mode's clock, electrical, constraint and crossing
+items pass as well.
 
-================  =======  =======  =======  ===================================================
-item              SS       TT       FF       worst path at SS
-================  =======  =======  =======  ===================================================
-setup             +120.1   +287.4   +344.6   m_axis_tready to the packer's entry registers
-output setup      +167.5   +225.3   +258.6   a bus register to scan_out[177]
-hold              +35.0    +25.4    +9.3     fab_in_data[111] to its bus register at SS
-output hold       +134.7   +86.6    +59.6    scan_out[176]
-recovery          +858.6   +906.8   +930.5   fab_rst_n to its reset synchronizer
-pulse width       +420.9   +447.9   +460.0   a bus register's clock pin
-minimum period    +131.6   +486.0   +677.5   u_tile_0/clk
-================  =======  =======  =======  ===================================================
+================  =======  =======  =======  =======  ===================================================
+item              SS 800   SS 900   TT 900   FF 900   worst path at SS, 900 MHz
+================  =======  =======  =======  =======  ===================================================
+setup             +144.6   +52.1    +198.9   +270.8   bist_start to the memory test's state register
+output setup      +173.4   +121.7   +221.4   +267.1   a write data register to scan_out[165]
+hold              +50.1    +50.1    +30.2    +16.4    a read data register's scan path
+output hold       +120.9   +120.9   +78.5    +53.9    scan_out[131]
+recovery          +869.1   +869.1   +902.5   +924.7   fab_rst_n to its reset synchronizer
+pulse width       +431.6   +396.1   +450.9   +457.9   a tile's clock pin
+minimum period    +230.6   +91.6    +410.6   +576.0   u_tile_0/clk
+================  =======  =======  =======  =======  ===================================================
 
-The other tiles_off items of the same run are listed below.
+The other tiles_off items of the same runs are listed below.
 
 =====================  ==============================================================
 item                   result
 =====================  ==============================================================
-clock tree             16,403 clock pins, worst clock slew 40.8 ps at TT (at most 60)
-port skew              at most 7.9 ps on clk and 7.9 ps on fab_clk, at SS
-slew and capacitance   no pin over, worst slew 285.4 ps at SS (at most 320), worst
-                       load 15.23 fF (at most 23.04)
+clock tree             16,403 clock pins, worst clock slew 38.8 ps at TT (at most 60)
+port skew              at most 18.0 ps on clk and 10.1 ps on fab_clk, at SS, in both
+                       grades (at most 62.5 ps at 800 MHz and 55.6 ps at 900 MHz on
+                       clk, 50 ps on fab_clk)
+slew and capacitance   no pin over, worst slew 297.4 ps at SS (at most 320), worst
+                       load 14.26 fF (at most 23.04)
 constraints            every input and output delayed, every endpoint constrained
 crossings              every path between clocks timed or bounded
 =====================  ==============================================================
 
 Every tiles_off figure above equals that of func in the same run, at each
-corner.
+corner, but output setup at 900 MHz. There func also times iso_en through the
+clamps to scan_out[64], at +107.0 ps at SS, a path that the set clamps hold
+constant in tiles_off.
