@@ -222,6 +222,10 @@ top    hold (before: a write register into a macro;  +9.3              +16.4    
        after: a read data register's scan path)
 =====  ============================================  ================  ================  ================
 
+The top's own clock gates are far from binding: the flow's final report, on
+the open tool's extraction of the final layout at 1.111 ns, reads the worst
+clock-gate enable of the top at +149.6 ps.
+
 The threshold voltage mix of the final netlists, from ``make check-slvt``,
 is listed below. SLVT stays far inside the 35% share at both levels.
 
