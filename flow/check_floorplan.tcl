@@ -238,9 +238,16 @@ result taps [expr {[llength $taps] > 0 && $far eq ""}] \
 # Scan chains
 #------------------------------------------------------------------------------
 
-set scan_flops [dict create]
+# Spare flops stand off the chains, every input on a tie
+set scan_flops  [dict create]
+set spare_flops {}
 foreach inst $cells {
-    if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -311,6 +318,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
             break
         }
         set name [$item getName]
+        if {![dict exists $scan_flops $name]} {
+            lappend chain_faults "chain $chain meets the spare flop $name"
+            break
+        }
         if {[dict get $scan_flops $name]} {
             lappend chain_faults "chain $chain meets $name a second time"
             break
@@ -330,6 +341,29 @@ result chains/ports [expr {$chain_faults eq ""}] \
     "[dict size $scan_flops] scan flops in [llength $lengths] chains from scan_in to scan_out[expr {$chain_faults eq "" ? "" : ", faults: [lrange $chain_faults 0 4]"}]"
 result chains/length [expr {$lengths ne "" && $longest <= $target_chain_max}] \
     "longest chain $longest flops, limit $target_chain_max"
+
+set spare_faults {}
+foreach inst $spare_flops {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [regexp {^TIELO} [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+result chains/spares [expr {$spare_faults eq ""}] \
+    "[llength $spare_flops] spare flops off the chains with every input tied low[expr {$spare_faults eq "" ? "" : ", not tied: [lrange $spare_faults 0 4]"}]"
 
 #------------------------------------------------------------------------------
 # Verdict

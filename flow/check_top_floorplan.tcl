@@ -382,9 +382,16 @@ result keepouts/tiles [expr {$placed_cells > 0 && $intruders eq ""}] \
 # Scan chains of the top
 #------------------------------------------------------------------------------
 
-set scan_flops [dict create]
+# Spare flops stand off the chains, every input on a tie
+set scan_flops  [dict create]
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -487,6 +494,10 @@ dict for {clock span} $target_scan_chains {
                 break
             }
             set name [$item getName]
+            if {![dict exists $scan_flops $name]} {
+                lappend chain_faults "chain $chain meets the spare flop $name"
+                break
+            }
             if {[dict get $scan_flops $name]} {
                 lappend chain_faults "chain $chain meets $name a second time"
                 break
@@ -523,6 +534,29 @@ result chains/ports [expr {[dict size $scan_flops] > 0 && $chain_faults eq ""}] 
     "[dict size $scan_flops] scan flops in [llength $lengths] chains, each from its scan_in to its scan_out on one clock and $target_scan_supply, none ending on a synchronizer's first stage[expr {$chain_faults eq "" ? "" : ", faults: [llength $chain_faults] such as [lrange $chain_faults 0 3]"}]"
 result chains/length [expr {$lengths ne "" && $longest <= $target_chain_max}] \
     "longest chain $longest flops, limit $target_chain_max"
+
+set spare_faults {}
+foreach inst $spare_flops {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [regexp {^TIELO} [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+result chains/spares [expr {$spare_faults eq ""}] \
+    "[llength $spare_flops] spare flops off the chains with every input tied low[expr {$spare_faults eq "" ? "" : ", not tied: [lrange $spare_faults 0 4]"}]"
 
 #------------------------------------------------------------------------------
 # Verdict

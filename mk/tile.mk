@@ -29,10 +29,15 @@ tile_scan_script      := $(TILE_FLOW)/scan_swap.tcl
 tile_scan_inputs      := $(tile_scan_script)          $(TILE_BUILD)/floorplan.odb
 tile_grid_script      := $(TILE_FLOW)/grid.tcl
 tile_grid_inputs      := $(tile_grid_script)          $(TILE_BUILD)/scan.odb
+tile_global_script    := $(TILE_FLOW)/global.tcl
+tile_global_inputs    := $(tile_global_script)        $(TILE_BUILD)/grid.odb \
+                         $(TILE_FLOW)/scan_stitch.tcl
+tile_spares_script    := $(TILE_FLOW)/spares.tcl
+tile_spares_inputs    := $(tile_spares_script)        $(TILE_BUILD)/global.odb \
+                         flow/spare_cells.tcl
 tile_placed_script    := $(TILE_FLOW)/place.tcl
-tile_placed_inputs    := $(tile_placed_script)        $(TILE_BUILD)/grid.odb \
-                         $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/report_timing.tcl \
-                         $(TILE_FLOW)/stage_checks.tcl
+tile_placed_inputs    := $(tile_placed_script)        $(TILE_BUILD)/spares.odb \
+                         $(TILE_FLOW)/report_timing.tcl $(TILE_FLOW)/stage_checks.tcl
 tile_cts_script       := $(TILE_FLOW)/cts.tcl
 tile_cts_inputs       := $(tile_cts_script)           $(TILE_BUILD)/placed.odb \
                          $(TILE_FLOW)/report_timing.tcl
@@ -40,12 +45,14 @@ tile_route_script     := $(TILE_FLOW)/route.tcl
 tile_route_inputs     := $(tile_route_script)         $(TILE_BUILD)/cts.odb \
                          $(TILE_FLOW)/report_timing.tcl $(TILE_FLOW)/stage_checks.tcl
 
-.PHONY: tile-floorplan tile-scan tile-grid tile-place tile-cts tile-route tile-gds tile-views \
+.PHONY: tile-floorplan tile-scan tile-grid tile-global tile-spares tile-place tile-cts tile-route tile-gds tile-views \
         tile-picture tile tile-early tile-clean
 
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-scan:      $(TILE_BUILD)/scan.odb
 tile-grid:      $(TILE_BUILD)/grid.odb
+tile-global:    $(TILE_BUILD)/global.odb
+tile-spares:    $(TILE_BUILD)/spares.odb
 tile-place:     $(TILE_BUILD)/placed.odb
 tile-cts:       $(TILE_BUILD)/cts.odb
 tile-route:     $(TILE_BUILD)/route.odb
@@ -68,6 +75,10 @@ $(TILE_BUILD)/stamps/scan.md5:      $(tile_scan_inputs)      $(TILE_COMMON) FORC
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/grid.md5:      $(tile_grid_inputs)      $(TILE_COMMON) FORCE
 	$(tile_stamp)
+$(TILE_BUILD)/stamps/global.md5:    $(tile_global_inputs)    $(TILE_COMMON) FORCE
+	$(tile_stamp)
+$(TILE_BUILD)/stamps/spares.md5:    $(tile_spares_inputs)    $(TILE_COMMON) FORCE
+	$(tile_stamp)
 $(TILE_BUILD)/stamps/placed.md5:    $(tile_placed_inputs)    $(TILE_COMMON) FORCE
 	$(tile_stamp)
 $(TILE_BUILD)/stamps/cts.md5:       $(tile_cts_inputs)       $(TILE_COMMON) FORCE
@@ -84,7 +95,7 @@ TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) LAYOUT_SDC=$(TILE_LAYOUT_S
     $(PNR) $(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 \
     || { tail -20 $(TILE_BUILD)/logs/$(2).log; exit 1; }; \
 echo "tile $(2): $$(( $$(date +%s) - start )) s"; \
-grep -E "^(floorplan|scan|grid|check|report|route|corner|cells|views|wns|tns|worst slack|Design area)" \
+grep -E "^(floorplan|scan|grid|spares|check|report|route|corner|cells|views|wns|tns|worst slack|Design area)" \
     $(TILE_BUILD)/logs/$(2).log || true
 endef
 

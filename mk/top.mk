@@ -50,9 +50,14 @@ top_bumps_inputs        := $(top_bumps_script)              $(TOP_BUILD)/2_grid.
 top_ir_estimate_script  := $(TOP_FLOW)/ir_estimate.tcl
 top_ir_estimate_inputs  := $(top_ir_estimate_script)        $(TOP_BUILD)/2_grid.odb \
                            $(TOP_BUILD)/bump_points.csv $(TOP_TIMING)
-top_place_script        := $(TOP_FLOW)/place.tcl
-top_place_inputs        := $(top_place_script)              $(TOP_FLOW)/scan_stitch.tcl \
+top_global_script       := $(TOP_FLOW)/global.tcl
+top_global_inputs       := $(top_global_script)             $(TOP_FLOW)/scan_stitch.tcl \
                            $(TOP_BUILD)/2_grid.odb $(TOP_TIMING)
+top_spares_script       := $(TOP_FLOW)/spares.tcl
+top_spares_inputs       := $(top_spares_script)             flow/spare_cells.tcl \
+                           $(TOP_BUILD)/3_global.odb $(TOP_BUILD)/1_floorplan.odb
+top_place_script        := $(TOP_FLOW)/place.tcl
+top_place_inputs        := $(top_place_script)              $(TOP_BUILD)/3_spares.odb $(TOP_TIMING)
 top_lane_script         := flow/lane/trial.tcl
 top_lane_inputs         := $(top_lane_script)               $(TOP_FLOW)/grid_cells.tcl $(TOP_DESIGN)
 top_cts_script          := $(TOP_FLOW)/cts.tcl
@@ -79,6 +84,8 @@ top_scan_output         := $(TOP_BUILD)/1_scan.odb
 top_grid_output         := $(TOP_BUILD)/2_grid.odb
 top_bumps_output        := $(TOP_BUILD)/bump_points.csv
 top_ir_estimate_output  := $(TOP_BUILD)/ir_estimate.rpt
+top_global_output       := $(TOP_BUILD)/3_global.odb
+top_spares_output       := $(TOP_BUILD)/3_spares.odb
 top_place_output        := $(TOP_BUILD)/3_place.odb
 top_lane_output         := $(LANE_BUILD)/lane_trial.rpt
 top_cts_output          := $(TOP_BUILD)/4_cts.odb
@@ -87,13 +94,15 @@ top_eco_output          := $(TOP_BUILD)/7_eco.odb
 top_eco2_output         := $(TOP_BUILD)/final.odb
 top_final_output        := $(TOP_BUILD)/final_timing.rpt
 
-TOP_STAGES := floorplan scan grid bumps ir_estimate place lane cts route eco eco2 final
+TOP_STAGES := floorplan scan grid bumps ir_estimate global spares place lane cts route eco eco2 final
 
-.PHONY: top-floorplan top-ir-estimate top-place lane-trial top-bumps top-picture top-clean \
+.PHONY: top-floorplan top-ir-estimate top-global top-spares top-place lane-trial top-bumps top-picture top-clean \
         top-cts top-route top-eco top-final top-gds top-layout-picture top-early
 
 top-floorplan:   $(top_floorplan_output) $(top_scan_output) $(top_grid_output) $(top_bumps_output)
 top-ir-estimate: $(top_ir_estimate_output)
+top-global:      $(top_global_output)
+top-spares:      $(top_spares_output)
 top-place:       $(top_place_output)
 lane-trial:      $(top_lane_output)
 top-cts:         $(top_cts_output)

@@ -1,23 +1,11 @@
 #------------------------------------------------------------------------------
-# place.tcl  Tile placement, scan stitching and repair
+# place.tcl  Tile design and timing repair
 #------------------------------------------------------------------------------
 
-set stage_input  grid
+set stage_input  spares
 set stage_output placed
 source [file join [file dirname [info script]] load.tcl]
 file mkdir $build_dir/reports
-
-#------------------------------------------------------------------------------
-# Global placement
-#------------------------------------------------------------------------------
-
-global_placement -timing_driven -density $place_density
-
-#------------------------------------------------------------------------------
-# Scan chains
-#------------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] scan_stitch.tcl]
 
 #------------------------------------------------------------------------------
 # Design repair

@@ -5,7 +5,7 @@
 set db    [ord::get_db]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    if {[regexp $scan_flop_pattern [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set box [$inst getBBox]
         lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }

@@ -139,6 +139,15 @@ set setup_margin      0.0
 set report_paths      10
 
 #------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+# One group in each cell of a 3 x 6 grid puts every register within 13.1 um
+# of a group (15 um asked), and the 18 groups take about 1% of the cell area
+set spare_columns     3
+set spare_grid_rows   6
+
+#------------------------------------------------------------------------------
 # Clock tree
 #------------------------------------------------------------------------------
 

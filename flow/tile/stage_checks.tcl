@@ -13,9 +13,27 @@ set check_faults {}
 # endpoints, unclocked registers, ports without delays, loops and lost
 # generated clocks.
 tee -variable setup_report -quiet {check_setup -verbose}
-if {[string trim $setup_report] ne ""} {
-    puts $setup_report
-    lappend check_faults "check_setup: [lindex [split [string trim $setup_report] \n] 0]"
+
+# Spare flops have their clock tied, so they are the one kind of unclocked
+# register that is expected. A warning whose pins are all spares' is
+# dropped; any other stays a fault.
+set setup_faults {}
+set spare_pins 0
+foreach warning [regexp -all -inline -line {^\S.*(?:\n\s+\S.*)*} [string trim $setup_report]] {
+    set pins [lrange [split $warning \n] 1 end]
+    set spares [llength [lsearch -all -regexp $pins {^\s+spare_}]]
+    if {$pins ne "" && $spares == [llength $pins]} {
+        incr spare_pins $spares
+    } else {
+        lappend setup_faults $warning
+    }
+}
+if {$setup_faults ne ""} {
+    puts [join $setup_faults \n]
+    lappend check_faults "check_setup: [lindex [split [lindex $setup_faults 0] \n] 0]"
+}
+if {$spare_pins > 0} {
+    puts "check: $spare_pins unclocked pins, all of spare flops with the clock tied"
 }
 
 tee -variable unconstrained_report -quiet {report_checks -unconstrained -format end -group_path_count 1}

@@ -56,7 +56,7 @@ proc net_clock {net} {
 
 set flops_of [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+    if {![regexp $scan_flop_pattern [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock [net_clock [[$inst findITerm CLK] getNet]]

@@ -201,6 +201,14 @@ set scan_enable_port    scan_en
 set scan_enable_func    0
 
 #------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+# Strip heights of the groups, either side of the bus band at a strip's
+# middle, clear of the band and of the tile interface guides (um)
+set spare_strip_offset  5.0
+
+#------------------------------------------------------------------------------
 # Placement
 #------------------------------------------------------------------------------
 
