@@ -21,6 +21,7 @@ include mk/verify.mk
 include mk/signoff.mk
 include mk/docs.mk
 include mk/views.mk
+include mk/spares.mk
 
 .PHONY: all test signoff clean
 

@@ -247,6 +247,104 @@ PY
 fi
 
 #------------------------------------------------------------------------------
+# Spare cells and fingerprints
+#------------------------------------------------------------------------------
+
+kit_lef=$FLOW_HOME/platforms/asap7/lef
+spare_kinds="INVx1 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 OAI22x1 XOR2x1 AO21x1 BUFx6f HB1xp67 SDFHx1"
+spare_kinds=$(printf "%s_ASAP7_75t_R " $spare_kinds)
+top_spares() {
+    python3 checks/check_spares.py --level mersin_srt --def "$1" --kinds "$spare_kinds" --limit 30 \
+        --lef $kit_lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $kit_lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        --lef $kit_lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $kit_lef/fakeram7_256x256.lef \
+        --lef "$build/srt_tile/views/srt_tile.lef" --report "$2"
+}
+
+case=spares-kind
+if need "$build/mersin_srt/final.def" "$build/srt_tile/views/srt_tile.lef"; then
+    # Every XOR2x1 spare of the top taken out
+    python3 - "$build/mersin_srt/final.def" "$out/top_no_xor.def" <<'PY' > "$out/top_no_xor.txt"
+import re, sys
+source, target = sys.argv[1:]
+text = open(source).read()
+spare = re.compile(r"^ +- spare_g\d+_\w+ XOR2x1_ASAP7_75t_R .*\n", re.M)
+count = len(spare.findall(text))
+if count == 0:
+    sys.exit("no XOR2x1 spare in %s" % source)
+text = spare.sub("", text)
+text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: "COMPONENTS %d ;" % (int(match.group(1)) - count), text,
+              count=1, flags=re.M)
+open(target, "w").write(text)
+print("removed", count, "XOR2x1 spares")
+PY
+    expect "top without its XOR2x1 spares" "^FAIL  spares of mersin_srt: no spare of kind XOR2x1" "$out/spares_kind.log" \
+        top_spares "$out/top_no_xor.def" "$out/spares_kind.txt"
+fi
+
+case=spares-group
+if need "$build/mersin_srt/final.def" "$build/srt_tile/views/srt_tile.lef"; then
+    # The group nearest to the most registers moved by half the die in x
+    # and y, away from the centre
+    python3 - "$build/mersin_srt/final.def" "$out/top_group_moved.def" <<'PY' > "$out/top_group_moved.txt"
+import math, re, sys
+source, target = sys.argv[1:]
+text = open(source).read()
+start, end = text.index("\nCOMPONENTS "), text.index("\nEND COMPONENTS")
+place = re.compile(r"^( +- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( )(-?\d+) (-?\d+)( \).*)$", re.M)
+groups, registers = {}, []
+for match in place.finditer(text, start, end):
+    name, master, x, y = match.group(2), match.group(3), int(match.group(4)), int(match.group(5))
+    group = re.match(r"spare_g(\d+)_", name)
+    if group:
+        groups.setdefault(group.group(1), []).append((x, y))
+    elif re.match(r"(DFF|SDF|ASYNC_DFF|DHL|DLL)", master):
+        registers.append((x, y))
+if not groups or not registers:
+    sys.exit("no spare groups or no registers in %s" % source)
+centres = {number: (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+           for number, cells in groups.items()}
+served = dict.fromkeys(centres, 0)
+for x, y in registers:
+    served[min(centres, key=lambda number: math.hypot(centres[number][0] - x, centres[number][1] - y))] += 1
+moved = max(served, key=served.get)
+die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+cx, cy = centres[moved]
+dx = (die[2] - die[0]) // 2 * (1 if cx < (die[0] + die[2]) / 2 else -1)
+dy = (die[3] - die[1]) // 2 * (1 if cy < (die[1] + die[3]) / 2 else -1)
+shift = lambda match: match.group(0) if not match.group(2).startswith("spare_g%s_" % moved) else \
+    "%s%d %d%s" % (match.group(1), int(match.group(4)) + dx, int(match.group(5)) + dy, match.group(6))
+open(target, "w").write(text[:start] + place.sub(shift, text[start:end]) + text[end:])
+print("moved group", moved, "serving", served[moved], "registers by", dx, dy)
+PY
+    expect "top with its busiest spare group moved away" "^FAIL  spares of mersin_srt: register .* over the limit of 30 um" \
+        "$out/spares_group.log" top_spares "$out/top_group_moved.def" "$out/spares_group.txt"
+fi
+
+case=fingerprint
+if need "$build/srt_tile/final.def" "$build/srt_tile/final.gds"; then
+    # The first logic cell of the tile's DEF moved right by one site
+    python3 - "$build/srt_tile/final.def" "$out/tile_moved_cell.def" <<'PY' > "$out/tile_moved_cell.txt"
+import re, sys
+source, target = sys.argv[1:]
+text = open(source).read()
+site = int(re.search(r"^ROW \S+ \S+ \S+ \S+ \S+ DO \d+ BY 1 STEP (\d+) 0 ;", text, re.M).group(1))
+start = text.index("\nCOMPONENTS ")
+match = re.compile(r"^( +- (\S+) (?!FILLER|DECAP|TAPCELL)\S+ .*?\+ PLACED \( )(-?\d+)( -?\d+ \).*)$", re.M).search(text, start)
+if not match:
+    sys.exit("no placed logic cell in %s" % source)
+moved = "%s%d%s" % (match.group(1), int(match.group(3)) + site, match.group(4))
+open(target, "w").write(text[:match.start()] + moved + text[match.end():])
+print("moved", match.group(2), "by", site)
+PY
+    fingerprint_py=${PYTHON_EXE:-python3}
+    $fingerprint_py checks/fingerprint.py write srt_tile "$build/srt_tile/final.def" "$build/srt_tile/final.gds" \
+        "$out/tile_fingerprint.txt" > "$out/fingerprint_write.log" 2>&1
+    expect "tile with one cell moved by a site" "^FAIL  fingerprint of srt_tile: block [0-9]+: .* differs" \
+        "$out/fingerprint.log" $fingerprint_py checks/fingerprint.py compare srt_tile "$out/tile_moved_cell.def" \
+        "$build/srt_tile/final.gds" "$out/tile_fingerprint.txt"
+fi
+
+#------------------------------------------------------------------------------
 # RTL simulations of the project
 #------------------------------------------------------------------------------
 
