@@ -18,6 +18,7 @@ include mk/check.mk
 include mk/layout_checks.mk
 include mk/ci.mk
 include mk/verify.mk
+include mk/eco.mk
 include mk/signoff.mk
 include mk/docs.mk
 include mk/views.mk

@@ -324,7 +324,7 @@ port           dir  function
 bist_start     in   start request, sampled on every clk edge
 bist_done      out  test ended, 1 until the next accepted start
 bist_fail      out  a read mismatched, valid while bist_done is 1
-stat_err_bist  out  a start was refused because the unit was busy (sticky until rst_n)
+stat_err_bist  out  a start was refused because the unit was busy (sticky until rst_n or a status clear)
 =============  ===  ==================================================================
 
 A start is accepted when no job is open, no slot is in use, the merge path is
@@ -449,7 +449,35 @@ The power figures come from the top's whole sign-off runs (layout of commit
 testbench's workload run at each grade's period, without cell delays, so
 glitch power is left out.
 
-11. Open items
+11. Status clear in release 1.2
+-------------------------------
+
+Release 1.2 makes the configuration beat with tdata[3:0] = 15 a status clear
+(Mersin-SRT interface, section 3). Software sees the changes below.
+
+==========================================  ==================================  ==================================
+case                                        up to release 1.1                   from release 1.2
+==========================================  ==================================  ==================================
+configuration beat with count 15            illegal, sets stat_err_count        clears the four sticky flags
+configuration beat with count 0, 9 to 14    illegal, sets stat_err_count        unchanged
+sticky flags cleared by                     rst_n alone                         rst_n or a status clear
+tile count after a count of 15              kept                                kept
+run and job at a count of 15                run closed, job ended               unchanged
+==========================================  ==================================  ==================================
+
+A driver that sent count 15 to provoke stat_err_count, for example in a
+self-test, now clears the flags instead and must use a count of 0 or 9 to 14.
+A driver that clears the flags should send the clear when the unit is idle,
+offer no further beat and no bist_start until stat_busy reads 0 two clk
+cycles or more after the clear was taken, and then read the flags. Errors of the beats before the clear are then
+cleared and none raised after it is lost. A drop by a beat that follows the
+clear at once, or a start refused in the two cycles after it, would be
+cleared with the rest (Mersin-SRT specification, section 20.3). The
+configuration beat's other bits stay ignored, so drivers may fill them
+freely. The clear needs no new port, register or timing arc at the ports, so
+the views of sections 9.1 to 9.3 keep their pins and port arcs.
+
+12. Open items
 --------------
 
 The four whole sign-off runs on the layout of commit 3e048e7 end with SIGNOFF

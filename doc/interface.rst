@@ -34,7 +34,7 @@ records.
 state             width  reset  kind      content
 ================  =====  =====  ========  =====================================================
 tile count        4      8      register  tiles used by each run, set by a legal configuration beat
-stat_busy         1      0      live      a job is open, a slot is in use or a record is in the merge path
+stat_busy         1      0      live      a job is open, a beat is in flight, a slot is in use or a record is in the merge path
 stat_err_partial  1      0      sticky    left-over bytes were dropped at a job end
 stat_err_count    1      0      sticky    a configuration beat with an illegal count was ignored
 stat_err_bist     1      0      sticky    a memory test start was refused
@@ -46,8 +46,8 @@ pmu_sleep_ack     1      0      level     sleep acknowledge (section 6)
 ================  =====  =====  ========  =====================================================
 
 The cases that set each sticky flag are given in the Mersin-SRT specification,
-section 11. A sticky flag stays 1 until rst_n. The timing of the status
-outputs is listed below.
+section 11. A sticky flag stays 1 until rst_n or, from release 1.2, until a
+status clear (section 3). The timing of the status outputs is listed below.
 
 ================  ==============================================================================
 output            timing
@@ -56,9 +56,22 @@ stat_err_partial  rises within 8 clk cycles of the beat that ends the job
 stat_err_bist     rises within 8 clk cycles of the refused start
 stat_err_count    rises before the first output beat of the next run, and within 32 clk cycles of the beat when m_axis_tready is 1
 stat_err_wait     rises within 8 clk cycles of the cycle in which the write waited
-stat_busy         rises within 4 clk cycles of the first beat of a job, falls within 4 clk cycles of its last condition clearing
+stat_busy         rises in the second clk cycle after any beat is taken, configuration beats included, falls within 4 clk cycles of its last condition clearing
 stat_slots_used   follows the writes and reads of the run buffer within 4 clk cycles
+sticky flags      fall 5 clk cycles after a status clear is taken on an idle unit, later behind other beats
 ================  ==============================================================================
+
+stat_busy counts a beat from the second cycle after it is taken until its
+last effect is visible. For a configuration beat that is the cycle in which
+the new tile count, stat_err_count of an illegal count or the flags of a
+clear first show, and stat_busy falls at the earliest in that cycle. In the
+first cycle in which stat_busy reads 0, and two cycles or more after the last
+beat was taken, every flag that the beats taken so far set already reads 1,
+and every clear among them has acted. A clear sent as soon as stat_busy reads
+0 therefore misses no error of the beats before it. This definition holds in
+every release from 1.0 and is stated from release 1.2. stat_busy does not see
+a beat in the cycle in which it is taken and the one after, so a clear sent
+on stat_busy alone must follow the last beat by two cycles or more.
 
 3. Input stream
 ---------------
@@ -69,6 +82,26 @@ therefore held unchanged until it is taken. A beat with s_axis_tuser = 1 is a
 configuration beat (Mersin-SRT specification, section 10), and all other beats
 belong to jobs. Jobs may follow each other without idle cycles, and the first
 beat of a job may follow a last beat in the next cycle.
+
+A configuration beat closes the current run and ends an open job. Its field
+tdata[3:0] is read as listed below, and tdata[511:4], tkeep and tlast are
+ignored.
+
+==========  =============================================  ============  ==============
+tdata[3:0]  effect                                         tile count    stat_err_count
+==========  =============================================  ============  ==============
+1 to 8      tile count of the next runs                    set           unchanged
+0, 9 to 14  illegal count, ignored                         kept          set
+15          status clear, from release 1.2                 kept          cleared
+==========  =============================================  ============  ==============
+
+The status clear sets stat_err_partial, stat_err_count, stat_err_bist and
+stat_err_wait to 0 without a reset. A flag whose error is raised in the cycle
+in which the clear is decoded stays 1. Errors of the beats taken before the
+clear are always cleared, including bytes that the clear beat itself drops.
+Errors raised after the clear is taken and before it is decoded are cleared
+too. The cycles are given in the Mersin-SRT specification, section 20. Up to
+release 1.1 the count 15 was illegal and set stat_err_count.
 
 s_axis_tready is 0 in the cases below and 1 otherwise:
 
@@ -259,6 +292,10 @@ configuration beat, open run             The run closes first and leaves with th
 configuration beat inside a job          The job ends at the beat. Bytes of an incomplete record are dropped and set stat_err_partial. The next beat starts a new job.
 configuration beat without a record      No packet is sent. A legal count still applies.
 two configuration beats in a row         The second closes no run. The last legal count applies.
+status clear, error in the same cycle    The flag stays 1. The error is kept and the other flags are cleared.
+status clear, error of an earlier beat   The flag is cleared, since every earlier beat raises its errors before the clear is decoded.
+status clear, error of a later beat      A drop or a wait raised before the clear is decoded is cleared. An illegal count behind the clear always sets stat_err_count.
+status clear, illegal count next to it   They never meet in one cycle. An illegal count directly ahead is cleared, one directly behind is kept.
 sleep request, open job                  The job is completed, then the input stops, the runs drain and pmu_sleep_ack rises.
 sleep request, no job open               The input stops as given in section 6.2. A job whose first beat is taken before that is completed.
 sleep request, configuration beat        A configuration beat taken before the input stops takes effect. One offered later waits until the unit is awake again.

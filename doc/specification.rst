@@ -522,14 +522,14 @@ because 208 records fill 325 beats.
 A beat with s_axis_tuser = 1 is a configuration beat. It carries the tile
 count in the field below.
 
-============  ===============  ====================================
+============  ===============  ==========================================================
 field         bits             meaning
-============  ===============  ====================================
-tile count    tdata[3:0]       1 to 8 legal, 0 and 9 to 15 illegal
+============  ===============  ==========================================================
+tile count    tdata[3:0]       1 to 8 legal, 0 and 9 to 14 illegal, 15 status clear
 unused        tdata[511:4]     ignored
 tkeep, tlast  s_axis_tkeep,    ignored
               s_axis_tlast
-============  ===============  ====================================
+============  ===============  ==========================================================
 
 A configuration beat first closes the current run with the old count. A legal
 count then takes effect for the next run, whose length is count x
@@ -537,6 +537,11 @@ CELLS_PER_ROW records. An illegal count is ignored and sets stat_err_count,
 and the current run still closes. A configuration beat also ends an open job.
 If bytes of an incomplete record are left, they are dropped and
 stat_err_partial is set. The tile count is 8 after reset.
+
+From release 1.2 the count 15 is no longer illegal. Such a beat is a status
+clear (section 20). It closes the run and ends the job as every configuration
+beat does, keeps the tile count and does not set stat_err_count. Up to
+release 1.1 the count 15 was illegal and set stat_err_count.
 
 A lower count strands no records, since each run carries its tile mask. The
 clock of a tile at or above the count stops only once both of its rows are
@@ -546,14 +551,15 @@ empty (section 12.5).
 -----------------------------
 
 An error does not stop the unit. Each error sets a sticky status flag that
-clears only at rst_n. The errors and the responses are listed below.
+clears at rst_n and, from release 1.2, at a status clear (section 20). The
+errors and the responses are listed below.
 
 ================  ==================================================  =========================================
 flag              case                                                response
 ================  ==================================================  =========================================
 stat_err_partial  1 to 99 bytes left after the last complete record   bytes dropped, complete records sorted,
                   at a tlast beat or a configuration beat             next job starts aligned
-stat_err_count    configuration beat with count 0 or 9 to 15          count ignored, current run closed
+stat_err_count    configuration beat with count 0 or 9 to 14          count ignored, current run closed
 stat_err_bist     bist_start while the unit is busy                   start ignored, traffic not affected
 stat_err_wait     payload write without a free slot in its bank       write waits, input stalled that cycle
 ================  ==================================================  =========================================
@@ -1061,6 +1067,7 @@ backpressure  m_axis_tready low for 2,000 cycles and in random patterns, peak of
 resets        each reset alone in mid-traffic at its minimum length, an access in the first cycle after it ends, both resets together, random start states, rst_n in each cycle of a request crossing its synchronizer
 sleep         sleep requests in mid-record, in mid-run, on the last beat of a job and beside a configuration beat, rst_n at minimum length while asleep and in each step of sleep and wake, a request during a memory test
 bist          a test on an idle unit that passes, a start in mid-job that is refused and flagged, a planted stuck bit that fails, a test while asleep
+clear         status clear alone with all four flags set, each flag set one cycle before, in and one cycle after the clear cycle, counts 0 and 9 to 14 next to a clear and with a count error in flight, a clear sent as soon as stat_busy falls, random configuration beats, clears among jobs with output stalls, a clear in the first cycle after each reset
 ============  ================================================================================
 
 The workload run sends one job of 11 full runs (2,288 records in 3,575 beats)
@@ -1142,3 +1149,129 @@ pmu_sleep_req follow the core period. The insertion stays one cycle. At
 gating check at the cells' clock-gate enables in the tile (section 17.4) and
 m_axis_tready into the packer's entry registers in the top. Both close by
 physical means (run record Speed grade of 900 MHz).
+
+20. Status clear
+----------------
+
+20.1 Function
+~~~~~~~~~~~~~
+
+From release 1.2 a configuration beat whose tile count field (tdata[3:0]) is
+15 clears the four sticky error flags without a reset. The clear is decoded
+at the tile count register (srt_cfg) in the cycle in which the dealer hands
+it the beat, and it acts on the flags' next state in the top. It adds no
+register, no port and no path from a port, so the change is made in metal on
+the routed layout.
+
+The flags are cleared in the cycle after the decode cycle. A flag that an
+error sets in the decode cycle itself stays 1, so an error is never lost to a
+clear that meets it. Every flag that rises in the first cycle of the clear or
+later therefore stays 1.
+
+On an idle unit the beat taken on s_axis in cycle A passes the stages below.
+
+=====  ==================================================================
+cycle  stage of the clear beat
+=====  ==================================================================
+A      beat taken on s_axis
+A+1    realigner beat register
+A+2    realigner token register, stat_busy reads 1 from here
+A+3    dealer queue, taken by the dealer
+A+4    count decode, where the flags' next state is 0
+A+5    flags read 0, stat_busy still reads 1
+A+6    stat_busy can read 0
+=====  ==================================================================
+
+The dealer takes no token in the two cycles after a configuration beat, and a
+clear that closes a run waits for the mask of the run before it. A clear
+behind other beats or runs is therefore decoded later than A+4.
+
+20.2 Set and clear in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each flag has its own set pulse. The cycle in which the pulse rises for an
+error on an idle unit is listed below.
+
+================  ==============================================================  ================
+flag              error, taken or raised in cycle B                               set pulse
+================  ==============================================================  ================
+stat_err_partial  beat that ends a job with left-over bytes                       B+2
+stat_err_count    configuration beat with an illegal count                        B+5
+stat_err_bist     bist_start while the unit is busy                               B+1
+stat_err_wait     record that finds no free slot in its bank in cycle B           B+1
+================  ==============================================================  ================
+
+With the decode in cycle D, the outcome for the partial record flag is as
+follows. The beat that drops the bytes follows the clear on an idle unit.
+
+=================  ===============  ========================================
+beat taken         set pulse        stat_err_partial from D+1
+=================  ===============  ========================================
+A+1                D-1              0, the drop is cleared
+A+2                D                1, the set wins
+A+3                D+1              1, rises one cycle after the clear
+=================  ===============  ========================================
+
+The outcome for the memory test flag follows the same rule, as listed below.
+
+=================  ===============  ========================================
+bist_start high    set pulse        stat_err_bist from D+1
+=================  ===============  ========================================
+A+2                D-1              0, the refusal is cleared
+A+3                D                1, the set wins
+A+4                D+1              1, rises one cycle after the clear
+=================  ===============  ========================================
+
+A write wait meets the clear only while the dealer holds the clear and a
+record behind it waits in the write stage. The outcome is listed below.
+
+=================================  ========================================
+last write wait pulse              stat_err_wait from D+1
+=================================  ========================================
+D-1, none later                    0, the wait is cleared
+D                                  1, the set wins
+first pulse D+1                    1, rises one cycle after the clear
+=================================  ========================================
+
+The count error and the clear never meet in one cycle. A configuration beat
+ahead of the clear is decoded at least three cycles before it, so its set
+pulse comes at least two cycles before the clear's decode. One behind it is
+decoded at least three cycles later. The outcome is listed below.
+
+==============================================  ====================================
+illegal count                                   stat_err_count after the clear
+==============================================  ====================================
+directly ahead of the clear, set pulse at D-2   0
+directly behind the clear, set pulse at D+4     1
+==============================================  ====================================
+
+20.3 Errors raised before the clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The beats pass the realigner, the write stage and the dealer in order, so an
+error of a beat taken before the clear is always raised before the clear's
+decode. No such error can set a flag after the clear. The cases are listed
+below.
+
+================  ==========================================================================
+flag              errors raised before the clear beat is taken
+================  ==========================================================================
+stat_err_partial  raised when the beat leaves the realigner, at least two cycles before the
+                  decode. The clear beat's own dropped bytes are cleared too.
+stat_err_count    set pulse at least two cycles before the decode, since the dealer takes no
+                  token in the two cycles after a configuration beat
+stat_err_bist     a start up to the cycle in which the clear is taken is refused by cycle
+                  A+2, also when it was first accepted and then refused because the beat
+                  arrived
+stat_err_wait     a record ahead of the clear waits at least three cycles before the decode
+================  ==========================================================================
+
+Errors raised after the clear beat is taken but before its decode are
+cleared with the rest. On an idle unit this is a partial record dropped by
+the beat taken in the cycle after the clear, and a refused start in the two
+cycles after the clear is taken. While the dealer holds the clear, the drops
+of up to two job ends behind it and a write wait that ends before the decode
+are cleared too. An illegal count behind the clear always sets
+stat_err_count. Software that must not lose such an error sends no further
+beat and no bist_start until stat_busy has read 0 again (Mersin-SRT
+interface, section 2).
