@@ -86,11 +86,29 @@ if {[llength $missing]} {
 # Clocks
 #------------------------------------------------------------------------------
 
+# Spare flops have their clock tied, in both levels, and are the one kind of
+# register that may have no clock
 sta::redirect_string_begin
-check_setup -no_clock
+check_setup -verbose -no_clock
 set unclocked [sta::redirect_string_end]
-if {[regexp {(\d+) unclocked} $unclocked -> count]} {
-    fail "$mode $corner: $count registers have no clock"
+set spare_pins 0
+set other_pins {}
+foreach line [split $unclocked "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match Warning* $line]} {
+        continue
+    }
+    if {[regexp {(^|/)spare_g\d+_flop/CLK$} $line]} {
+        incr spare_pins
+    } else {
+        lappend other_pins $line
+    }
+}
+if {$spare_pins > 0} {
+    puts "flat: $mode $corner: $spare_pins spare flops with the clock tied, not timed"
+}
+if {[regexp {(\d+) unclocked} $unclocked -> count] && ($other_pins ne "" || $count != $spare_pins)} {
+    fail "$mode $corner: [expr {$count - $spare_pins}] registers have no clock, such as [lrange $other_pins 0 4]"
 }
 
 #------------------------------------------------------------------------------
