@@ -5,7 +5,8 @@
 CHANGE_BUILD := $(BUILD)/eco/mersin_srt
 CHANGE_SYNTH := $(BUILD)/eco/synth/mersin_srt
 CHANGE_FLOW  := flow/change
-CHANGE_ENV   := $(TOP_ENV) CHANGE_BASE_DIR=$(TOP_BUILD) CHANGE_DIR=$(CHANGE_BUILD)
+CHANGE_HOOKS ?= tools/change_layout_hooks.tcl
+CHANGE_ENV   := $(TOP_ENV) TOP_LAYOUT_HOOKS=$(CHANGE_HOOKS) CHANGE_BASE_DIR=$(TOP_BUILD) CHANGE_DIR=$(CHANGE_BUILD)
 
 .PHONY: change change-synth change-layout change-timing
 
@@ -51,7 +52,7 @@ $(CHANGE_BUILD)/stamps/edit.sha256: $(CHANGE_FLOW)/edit.tcl flow/spare_cells.tcl
         $(TOP_BUILD)/final.odb $(change_common) FORCE
 	$(change_stamp)
 $(CHANGE_BUILD)/stamps/route.sha256: $(CHANGE_FLOW)/route.tcl $(CHANGE_BUILD)/edited.def \
-        $(CHANGE_BUILD)/changed_nets.txt $(change_common) FORCE
+        $(CHANGE_BUILD)/changed_nets.txt $(CHANGE_HOOKS) $(change_common) FORCE
 	$(change_stamp)
 $(CHANGE_BUILD)/stamps/splice.sha256: $(CHANGE_FLOW)/splice.py $(CHANGE_BUILD)/edited.def \
         $(CHANGE_BUILD)/routed_scratch.def FORCE
@@ -127,3 +128,16 @@ $(CHANGE_BUILD)/timing_change_%.rpt: $(CHANGE_FLOW)/timing.tcl $(CHANGE_BUILD)/f
 	$(TOP_ENV) grade=$* TIMING_DIR=$(CHANGE_BUILD) TIMING_REPORT=$@ $(PNR) $(CHANGE_FLOW)/timing.tcl \
 	    > $(CHANGE_BUILD)/logs/timing_change_$*.log 2>&1 || { tail -20 $(CHANGE_BUILD)/logs/timing_change_$*.log; exit 1; }
 	head -11 $@
+
+#------------------------------------------------------------------------------
+# Pictures
+#------------------------------------------------------------------------------
+
+.PHONY: change-pictures
+
+# The routed top of the release, and the changed region with its spares
+change-pictures: $(CHANGE_BUILD)/final.def
+	PICTURE_DEF=$(CHANGE_BUILD)/final.def PICTURE_FILE=doc/top_layout.png PICTURE_WIDTH=600 TILE_LEF=$(TILE_LEF) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(CHANGE_BUILD)/logs/picture.log 2>&1
+	CHANGE_DIR=$(CHANGE_BUILD) PICTURE_FILE=doc/change_region.png TILE_LEF=$(TILE_LEF) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CHANGE_FLOW)/picture.tcl >> $(CHANGE_BUILD)/logs/picture.log 2>&1

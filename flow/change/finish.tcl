@@ -22,10 +22,14 @@ set_thread_count $route_threads
 # The spliced wiring is checked whole against the rules, and nothing is
 # routed: a violation stops the stage
 check_placement
-tee -variable check_log [list detailed_route -check_only -output_drc $change_dir/final_drc.rpt -verbose 1]
-if {![regexp {Number of violations = (\d+)} $check_log -> violations]} {
-    error "change finish: the rule check printed no count of violations"
+file delete -force $change_dir/final_drc.rpt
+drt::check_drc -output_file $change_dir/final_drc.rpt
+if {![file exists $change_dir/final_drc.rpt]} {
+    error "change finish: the rule check wrote no report"
 }
+set stream [open $change_dir/final_drc.rpt]
+set violations [regexp -all {violation type} [read $stream]]
+close $stream
 puts "change finish: $violations routing violations in the spliced layout"
 if {$violations != 0} {
     error "change finish: $violations routing violations, see $change_dir/final_drc.rpt"

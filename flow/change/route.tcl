@@ -69,8 +69,8 @@ puts "change route: $held nets held as special wiring ($shapes shapes), [dict si
 #------------------------------------------------------------------------------
 
 # A net that keeps its wire and only gains pins may keep its upper layers,
-# so that the wire stands as it is; every net routed whole stays on the
-# change's layers
+# so that the wire stands as it is. Every net routed whole is held to the
+# change's layers by the router's own setting for the stage.
 set_routing_layers -signal $routing_layers
 set whole {}
 dict for {name flag} $changed {
@@ -79,7 +79,8 @@ dict for {name flag} $changed {
         lappend whole $net
     }
 }
-set_net_routing -layers $change_routing_layers $whole
+set change_whole_nets $whole
+stage_hook change_route
 puts "change route: [llength $whole] nets routed whole on $change_routing_layers"
 global_route -verbose
 # The layer range is given to global routing alone: the detailed router's
