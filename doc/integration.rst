@@ -477,6 +477,15 @@ configuration beat's other bits stay ignored, so drivers may fill them
 freely. The clear needs no new port, register or timing arc at the ports, so
 the views of sections 9.1 to 9.3 keep their pins and port arcs.
 
+The clear is made in metal only on the layout of release 1.2, whose base
+layers and masks from V5 up are those of the release 1.2 base with spare
+cells (Mersin-SRT specification, section 15.7). Of the top's 1,088 spare
+gates and flops, ten now carry the clear, and the other spares and each
+tile's 288 stay free for later metal-only changes. Their inputs are tied low
+through their groups' ties and their outputs are open, so they draw leakage
+alone. A chip-level flow must keep them, with their ``spare_`` names, and
+must not put them on scan chains.
+
 12. Open items
 --------------
 

@@ -763,6 +763,8 @@ once placed, at an aspect of 2.5, the tile is 49.25 x 123.12 um. From release
 1.1 on, this outline (49.248 x 123.120 um) and the die below (303.53 x
 406.35 um) are fixed inputs of the floorplans, shared by both speed grades
 (section 19), and tile utilization is measured in that outline against 58%.
+From release 1.2 the tile holds 35.2 um2 of spare cells (section 15.7), and
+its placed utilization is 58.8% with them and 58.2% without them.
 
 **Lanes.** The macro fakeram7_256x256 is 33.25 um wide and 84.0 um tall, with
 all 523 signal pins on its left edge on M4. A lane is two macros facing a
@@ -917,6 +919,61 @@ the middle 80% of the north and south edges, so the bits west of tiles 0 and
 about 160 um of M7 (north edge to the north strip, across the macro row, south
 strip to the south edge), against 520 ps of the fabric period that the 450 ps
 port delay and 30 ps of uncertainty leave.
+
+15.7 Spare cells
+~~~~~~~~~~~~~~~~
+
+From release 1.2 both levels hold spare cells, so that a late change can be
+made in metal alone. Spares are placed in groups after scan stitching and
+global placement, on a regular grid over the free standard-cell rows, and
+each group stands in two abutting rows. A group holds the cells below, all
+RVT, about 1.95 um2 with its two ties.
+
+=============  ======  ========================================
+cell           count   use
+=============  ======  ========================================
+INVx1          2       inversion
+BUFx2          1       buffering
+NAND2x1        2       logic
+NOR2x1         2       logic
+AOI21x1        1       logic
+OAI21x1        1       logic
+AOI22x1        1       logic
+OAI22x1        1       logic
+XOR2x1         1       logic
+AO21x1         1       AND-OR
+BUFx6f         1       larger driver for a long or loaded net
+HB1xp67        1       hold delay
+SDFHx1         1       scan flop
+TIELOx1        2       hold the inputs of each row low
+=============  ======  ========================================
+
+Every input of a spare is tied to one of its group's two ties, so that
+connecting a spare changes routing layers alone, and outputs are left open.
+Spare instances are named ``spare_gNN_role``. Scan stitching, the chain checks and
+the clock tree skip them, spare gates and ties are dont_touch, and spare flops
+have clock, data and scan pins tied and stand off the chains. The spares are
+placed fixed, so the legalizer moves other cells around them.
+
+The grids are listed below. The tile's grid covers its whole core. The top's
+grid takes columns a third of a lane apart (28.83 um), which meet the middle
+of each lane column, the free west end of the spine and the west ends of the
+tile bands, where the realigner, slot allocator and packer sit. Its heights
+are two in each interface strip, 5 um either side of the bus band at the
+strip's middle, three along the macro row and four in each tile band. Points
+on a tile, a macro, a placement guide, a blockage or the halo of a block are
+dropped.
+
+=====  ========================================  ======  ==========  ==============
+level  grid                                      groups  cell area   register reach
+=====  ========================================  ======  ==========  ==============
+tile   3 x 6 cells of 16.27 x 20.43 um, centres  18      0.96%       15 um
+top    10 columns by 15 heights, free points     68      1.09%       30 um
+=====  ========================================  ======  ==========  ==============
+
+The register reach is the largest distance allowed from any register to the
+nearest spare of each kind. A point of the tile's grid is at most 13.06 um
+from every register of its cell.
 
 16. Clocking
 ------------
