@@ -251,3 +251,104 @@ findings are listed below.
      - workload run of the 900 MHz configurations, power and drop of both
        grades (Mersin-SRT power results)
      - fixed: workload runs at 1.112 ns in both 900 MHz runs
+
+The spare cells and the metal-only status clear (Mersin-SRT specification,
+sections 15.7 and 20) were reviewed once after release 1.1 against the same
+requirements, by reading the plan, its locked limits, the sign-off command's
+notes on frozen layouts and changes, and the released specification, RTL,
+testbench, flow scripts and configurations. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 33 8 27 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-21
+     - The plan put the clear in tdata[8] of a configuration beat. The
+       specification calls tdata[511:4] ignored and the released testbench
+       fills them at random, so about half of its configuration beats would
+       clear the flags, and its illegal-count step would see stat_err_count
+       cleared without a reset.
+     - serious
+     - The clear is the tile count 15, illegal until release 1.1. Counts 0
+       and 9 to 14 stay illegal and tdata[511:4] stay ignored (section 20).
+     - test=clear: counts 0, 9 to 14 flagged, 15 clears; random
+       configuration beats with the ignored bits filled leave the flags set
+     - fixed: test=clear passes in both change runs and fails on the
+       released RTL
+   * - DR-22
+     - The plan put [frozen] into the four existing configurations, which
+       must also sign off the base. One file cannot name both the base's
+       netlist, RTL and testbench and the patched ones, and the runs table
+       keeps one row per name.
+     - serious
+     - mersin_srt_eco and mersin_srt_eco_900, with locked limits equal to
+       the top's, sign off the change. The base's RTL and testbench are
+       locked, and the four base configurations are unchanged.
+     - whole runs of all six configurations
+     - fixed: the four base runs and both change runs pass on one build
+   * - DR-23
+     - [frozen] compares the change with its start, which can only be the
+       base that make signoff rebuilds. A later edit of a base script would
+       change the rebuilt base, and base_layers would still pass.
+     - serious
+     - A committed fingerprint of the signed-off base (every instance's
+       name, master, place and orientation, and a digest of each GDS layer)
+       is compared with each rebuilt base before the change is applied, and
+       the base scripts stay as they are.
+     - make check-fingerprint ahead of make change; the self-test's base
+       with one cell moved
+     - fixed: a rebuild in an empty build folder matched; the moved cell is
+       caught
+   * - DR-24
+     - The top's stitching takes every scan flop after global placement, and
+       a spare flop with a tied clock stops it. The tile's stitching would
+       chain spare flops, the top's chain check fails on scan flops on no
+       chain, and a dont_touch flop stops the tree builder.
+     - minor
+     - Spares go in after stitching, carry the prefix ``spare_``, which
+       stitching, the chain checks and the metal-only change look for, and
+       only spare gates and ties are dont_touch (section 15.7).
+     - check-floorplan-tile, check-floorplan-top, verify-scan-shift
+     - fixed: 18 and 68 spare flops off the chains, inputs tied; 178 chains
+       shift
+   * - DR-25
+     - The specification places part of the realigner, slot allocator and
+       packer in the free west ends of the tile bands, which the plan's
+       spare regions left out, so a register there could be about 120 um
+       from a group. The interface strips hold the tile interface guides and
+       the bus bands, which the floorplan closes to other cells.
+     - minor
+     - The top's grid also covers the west ends of the tile bands and drops
+       every point on a guide, a band or a blockage (section 15.7).
+     - check-spares: distance from every register to the nearest spare of
+       each kind, 15 um in the tile, 30 um in the top
+     - fixed: tile 13.5 um, top 29.4 um at most
+   * - DR-26
+     - clock_tree compares the tree's cells, places and sinks, not its
+       wires, and the router moves neighbouring nets and clock trunks
+       whatever their wire type. Hold at sign-off is +16.4 ps in the top,
+       and the spare mix had no delay cell.
+     - minor
+     - Only the changed nets are routed, every other net held as special
+       wiring in a scratch session; layers names every mask from V5 up; each
+       group holds a hold delay cell.
+     - [frozen] with layers and a goal on nets_rerouted; hold in both change
+       runs
+     - fixed: [frozen] 17 of 17, 30 nets rerouted, V5 to M9 unchanged
+   * - DR-27
+     - The interface defined stat_busy as a job open, a slot in use or a
+       record in the merge path, so a lone illegal count left stat_busy at 0
+       while its flag had still to rise, and a clear sent then missed it.
+     - minor
+     - stat_busy includes configuration beats in flight, as the RTL's idle
+       term already did, and the specification gives for each flag which
+       errors a clear can miss (section 20).
+     - test=clear: a clear sent as soon as stat_busy falls after an illegal
+       count
+     - fixed: test=clear passes
