@@ -5,6 +5,7 @@
 """excerpts.py TITLE OUT NAME... (reads build/so/NAME/report.json)"""
 
 import json
+import os
 import re
 import sys
 
@@ -48,7 +49,8 @@ def excerpt(name):
             if item_names is None or item["name"] in item_names:
                 lines.append("  %-6s %s: %s" % (check_name, item["name"], item["text"]))
     # The build folder is often a link, so its real path is cut back to it
-    return [re.sub(r"/\S*?/build/so/", "build/so/", line) for line in lines]
+    real = re.escape(os.path.realpath("build")) + "/"
+    return [re.sub(real, "build/", line) for line in lines]
 
 
 def main():
