@@ -291,7 +291,8 @@ testbench, flow scripts and configurations. Its findings are listed below.
        the top's, sign off the change. The base's RTL and testbench are
        locked, and the four base configurations are unchanged.
      - whole runs of all six configurations
-     - fixed: the four base runs and both change runs pass on one build
+     - fixed: the four base runs and both change runs pass in one make
+       signoff of commit f1c70c4 from a fresh clone
    * - DR-23
      - [frozen] compares the change with its start, which can only be the
        base that make signoff rebuilds. A later edit of a base script would

@@ -489,9 +489,12 @@ must not put them on scan chains.
 12. Open items
 --------------
 
-The four whole sign-off runs on the layout of commit 3e048e7 end with SIGNOFF
-PASS, and nothing stands open in them. The items below stay weak after those
-runs and the project's own checks of the same layout.
+The six whole sign-off runs of release 1.2, in one make signoff of commit
+f1c70c4 from a fresh clone, end with SIGNOFF PASS, and nothing stands open in
+them. The release bars of the tiles and of the changed top pass from that
+build; those of the base's top (mersin_srt, mersin_srt_900) have not run
+yet. The items below stay weak after those runs and the project's own checks
+of the same layout.
 
 ==========================================  ==============================================================
 item                                        state

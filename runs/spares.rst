@@ -102,3 +102,18 @@ in the top and 0.09 and 0.10% inside the tile. Top power is 140.4 and
 The base was rebuilt once in an empty build folder, and both levels matched
 the committed fingerprint (``flow/fingerprint``), block for block and layer
 for layer.
+
+5. One make signoff from a fresh clone
+--------------------------------------
+
+``make signoff`` of commit f1c70c4, in a fresh clone with an empty build
+folder on 15 cores, rebuilt the base of both levels, which matched the
+committed fingerprint (tile: 47 blocks and 34 layers; top: 301 blocks and
+46 layers), and its four base runs ended in SIGNOFF PASS with the figures of
+section 4, equal in every figure that they recorded to those of the
+development build. The spare check read 324 tile spares (35.17 um2, 0.96% of
+the cell area, reach 13.46 um) and 1,224 top spares (132.85 um2, 1.09%,
+reach 29.38 um), and the tile's rows hold 61.26% of cells with spares and
+60.67% without once routed. The release bars of srt_tile and srt_tile_900
+then passed from the same build folder (29 checks each, the record among
+them); those of mersin_srt and mersin_srt_900 have not run yet.

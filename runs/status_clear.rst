@@ -130,3 +130,13 @@ first 900 MHz run was stopped by the kernel for lack of memory, when the
 project's self-test, a rule check of the change and a picture ran beside the
 two change runs; it was run again beside the 800 MHz run alone and passed.
 The record Sign-off excerpts of release 1.2 quotes the six whole runs.
+
+``make signoff`` of commit f1c70c4, in a fresh clone with an empty build
+folder, laid the change over the rebuilt base once that had matched the
+committed fingerprint. It reconnected the same 15 cells (the ten spares of
+groups 42, 43, 48, 51 and 52 and the five old gates) and routed the same 30
+nets, and both change runs ended in SIGNOFF PASS with 31 checks, [frozen]
+17 of 17, setup +173.9 and +38.2 ps and hold +17.5 ps, the figures of the
+development build. The release bars of mersin_srt_eco and
+mersin_srt_eco_900 then passed from the same build folder (32 checks each,
+the record among them), in 96 minutes side by side.
