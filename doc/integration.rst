@@ -491,10 +491,10 @@ must not put them on scan chains.
 
 The six whole sign-off runs of release 1.2, in one make signoff of commit
 f1c70c4 from a fresh clone, end with SIGNOFF PASS, and nothing stands open in
-them. The release bars of the tiles and of the changed top pass from that
-build; those of the base's top (mersin_srt, mersin_srt_900) have not run
-yet. The items below stay weak after those runs and the project's own checks
-of the same layout.
+them. The release bars of all six configurations (the tiles, the base's
+top and the changed top, in both grades) pass from that build. The items
+below stay weak after those runs and the project's own checks of the same
+layout.
 
 ==========================================  ==============================================================
 item                                        state

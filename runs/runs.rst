@@ -87,6 +87,8 @@ top    f1c70c4  make signoff, change, PASS        mersin_srt_eco              +1
 top    f1c70c4  make signoff, change, PASS        mersin_srt_eco_900          +38.2     0       +17.5    0         0    12,219.7 um2 cells   Status clear in metal only
 tile   f1c70c4  release bars, PASS                srt_tile_release            +161.8    0       +13.7    0         0    3,665.5 um2 cells    Spare cells
 tile   f1c70c4  release bars, PASS                srt_tile_900_release        +22.8     0       +13.7    0         0    3,665.5 um2 cells    Spare cells
+top    f1c70c4  release bars, PASS                mersin_srt_release          +173.9    0       +17.5    0         0    12,219.7 um2 cells   Spare cells
+top    f1c70c4  release bars, PASS                mersin_srt_900_release      +38.3     0       +17.5    0         0    12,219.7 um2 cells   Spare cells
 top    f1c70c4  release bars, change, PASS        mersin_srt_eco_release      +173.9    0       +17.5    0         0    12,219.7 um2 cells   Status clear in metal only
 top    f1c70c4  release bars, change, PASS        mersin_srt_eco_900_release  +38.2     0       +17.5    0         0    12,219.7 um2 cells   Status clear in metal only
 =====  =======  ================================  ==========================  ========  ======  =======  ========  ===  ===================  ======================================

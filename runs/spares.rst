@@ -116,4 +116,6 @@ the cell area, reach 13.46 um) and 1,224 top spares (132.85 um2, 1.09%,
 reach 29.38 um), and the tile's rows hold 61.26% of cells with spares and
 60.67% without once routed. The release bars of srt_tile and srt_tile_900
 then passed from the same build folder (29 checks each, the record among
-them); those of mersin_srt and mersin_srt_900 have not run yet.
+them), and so did those of mersin_srt and mersin_srt_900 (31 checks each,
+the record among them; setup +173.9 and +38.3 ps, hold +17.5 ps), in
+78 minutes side by side.
