@@ -87,3 +87,10 @@ min = 640
 [[goal]]
 figure = "die_area_um2"
 max = 123500
+
+# Power of the top's own cells at the peak workload (the macros and the
+# tiles left out), about 15% below the 46 mW of release 1.2 at 800 MHz
+[[goal]]
+figure = "top_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 39.0

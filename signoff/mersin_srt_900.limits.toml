@@ -92,3 +92,10 @@ min = 640
 [[goal]]
 figure = "die_area_um2"
 max = 123500
+
+# Power of the top's own cells at the peak workload (the macros and the
+# tiles left out), about 15% below the 51 mW of release 1.2 at 900 MHz
+[[goal]]
+figure = "top_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 43.5
