@@ -195,6 +195,7 @@ module mersin_srt (
     wire [7:0]   run_length;
     wire [3:0]   cfg_count;
     wire         err_count;
+    wire         status_clear;
     wire [7:0]   key_ready;
     wire [639:0] key_data;
     wire [71:0]  key_slot;
@@ -203,13 +204,14 @@ module mersin_srt (
     wire [7:0]   mask;
 
     srt_cfg u_cfg (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .cfg_valid  (cfg_valid),
-        .cfg_count  (cfg_count),
-        .tile_count (tile_count),
-        .run_length (run_length),
-        .err_count  (err_count)
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .cfg_valid    (cfg_valid),
+        .cfg_count    (cfg_count),
+        .tile_count   (tile_count),
+        .run_length   (run_length),
+        .err_count    (err_count),
+        .status_clear (status_clear)
     );
 
     srt_key_deal u_key_deal (
@@ -763,12 +765,20 @@ module mersin_srt (
             stat_busy <= ~unit_idle;
             if (err_partial)
                 stat_err_partial <= 1'b1;
+            else if (status_clear)
+                stat_err_partial <= 1'b0;
             if (err_count)
                 stat_err_count <= 1'b1;
+            else if (status_clear)
+                stat_err_count <= 1'b0;
             if (bist_refused)
                 stat_err_bist <= 1'b1;
+            else if (status_clear)
+                stat_err_bist <= 1'b0;
             if (write_wait)
                 stat_err_wait <= 1'b1;
+            else if (status_clear)
+                stat_err_wait <= 1'b0;
         end
     end
 

@@ -12,12 +12,16 @@ module srt_cfg #(
 
     output reg  [3:0] tile_count,
     output reg  [7:0] run_length,
-    output reg        err_count
+    output reg        err_count,
+    output wire       status_clear
 );
 
     localparam [7:0] ROW_CELLS = CELLS_PER_ROW;
 
     wire legal = (cfg_count != 4'd0) & (cfg_count <= 4'd8);
+
+    // Count 15 is no tile count but a clear of the sticky error flags
+    assign status_clear = cfg_valid & (cfg_count == 4'd15);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -30,7 +34,7 @@ module srt_cfg #(
                 tile_count <= cfg_count;
                 run_length <= {4'd0, cfg_count} * ROW_CELLS;
             end
-            err_count <= cfg_valid & ~legal;
+            err_count <= cfg_valid & ~legal & ~status_clear;
         end
     end
 
