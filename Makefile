@@ -18,8 +18,6 @@ include mk/check.mk
 include mk/layout_checks.mk
 include mk/ci.mk
 include mk/verify.mk
-include mk/eco.mk
-include mk/change.mk
 include mk/signoff.mk
 include mk/docs.mk
 include mk/views.mk

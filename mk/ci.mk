@@ -4,10 +4,10 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-lock ci-function-tile ci-function-top ci-function-eco ci-tile-flow ci-top-flow ci-equiv ci-early ci-early-900 \
+.PHONY: ci ci-lock ci-function-tile ci-function-top ci-tile-flow ci-top-flow ci-equiv ci-early ci-early-900 \
         ci-floorplan ci-verify ci-scan
 
-ci: ci-lock ci-function-tile ci-function-top ci-function-eco ci-verify ci-tile-flow ci-top-flow ci-equiv ci-early ci-early-900 \
+ci: ci-lock ci-function-tile ci-function-top ci-verify ci-tile-flow ci-top-flow ci-equiv ci-early ci-early-900 \
     ci-floorplan ci-scan
 	@echo "ci: every step passed"
 
@@ -20,9 +20,6 @@ ci-function-tile:
 
 ci-function-top:
 	signoff run signoff/mersin_srt.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
-
-# The patched testbench of the status clear runs beside the released one
-# (ci-function-eco, in mk/eco.mk)
 
 # The tile's flow through placement
 ci-tile-flow: tile-place

@@ -1,5 +1,5 @@
 #------------------------------------------------------------------------------
-# spares.mk  Spare cell checks and fingerprints of the base layouts
+# spares.mk  Spare cell checks and layout fingerprints
 #------------------------------------------------------------------------------
 
 SPARES_OUT      := $(BUILD)/checks/spares
@@ -39,22 +39,27 @@ check-spares:
 # Fingerprints
 #------------------------------------------------------------------------------
 
-# Run by hand once a base is signed off, and commit the two files with it
+# Written by hand once a layout is signed off, and committed with it. One
+# level can be written alone (FINGERPRINT_LEVELS=mersin_srt).
+FINGERPRINT_LEVELS ?= srt_tile mersin_srt
+
 fingerprint-base:
+	@[ -n "$(strip $(FINGERPRINT_LEVELS))" ] || { echo "fingerprint-base: no level in FINGERPRINT_LEVELS"; exit 1; }
 	@mkdir -p $(FINGERPRINT_DIR)
-	@for level in srt_tile mersin_srt; do \
+	@for level in $(FINGERPRINT_LEVELS); do \
 	    $(FINGERPRINT_PY) checks/fingerprint.py write $$level $(BUILD)/$$level/final.def \
 	        $(BUILD)/$$level/final.gds $(FINGERPRINT_DIR)/$$level.txt || exit 1; \
 	done
 
-# The rebuilt base must match the committed fingerprint exactly before a
-# metal-only change is laid over it. A missing file fails.
+# A layout rebuilt from the committed files must match its fingerprint
+# exactly before it is signed off. A missing file fails.
 check-fingerprint:
+	@[ -n "$(strip $(FINGERPRINT_LEVELS))" ] || { echo "check-fingerprint: no level in FINGERPRINT_LEVELS"; exit 1; }
 	@mkdir -p $(SPARES_OUT)
 	@status=0; \
-	for level in srt_tile mersin_srt; do \
+	for level in $(FINGERPRINT_LEVELS); do \
 	    log=$(SPARES_OUT)/fingerprint_$$level.log; \
 	    $(FINGERPRINT_PY) checks/fingerprint.py compare $$level $(BUILD)/$$level/final.def \
 	        $(BUILD)/$$level/final.gds $(FINGERPRINT_DIR)/$$level.txt > $$log 2>&1 || status=1; \
-	    grep -E '^(PASS|FAIL)' $$log || echo "see $$log"; \
+	    grep -E '^(PASS|FAIL)' $$log || { status=1; echo "see $$log"; }; \
 	done; exit $$status

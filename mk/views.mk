@@ -94,7 +94,7 @@ $(VIEWS_OUT)/stamps/collect.sha256: upf/mersin_srt.upf FORCE
 	@$(call views_fresh,$(TILE_BUILD)/stamps/gds.md5,md5sum,$(TILE_BUILD)/final.def)
 	@$(foreach corner,$(VIEW_CORNERS),\
 	    $(call views_fresh,$(TILE_BUILD)/stamps/views_$(corner).md5,md5sum,$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef);) true
-	@$(call views_fresh,$(TOP_BUILD)/stamps/eco.sha256,sha256sum,$(TILE_VIEWS)/srt_tile.lef \
+	@$(call views_fresh,$(TOP_BUILD)/stamps/eco2.sha256,sha256sum,$(TILE_VIEWS)/srt_tile.lef \
 	    $(TILE_VIEWS)/srt_tile_slow.lib $(TILE_VIEWS)/srt_tile_fast.lib)
 	@$(call views_fresh,$(TOP_BUILD)/stamps/gds.sha256,sha256sum,$(TOP_BUILD)/final.def $(TILE_VIEWS)/srt_tile.gds)
 	@cmp -s $(TILE_BUILD)/final.gds $(TILE_VIEWS)/srt_tile.gds \
