@@ -1217,8 +1217,8 @@ From release 1.2 a configuration beat whose tile count field (tdata[3:0]) is
 15 clears the four sticky error flags without a reset. The clear is decoded
 at the tile count register (srt_cfg) in the cycle in which the dealer hands
 it the beat, and it acts on the flags' next state in the top. It adds no
-register, no port and no path from a port, so the change is made in metal on
-the routed layout.
+register, no port and no path from a port. Release 1.2 made it in metal on
+the routed layout, and from release 1.3 it is part of the RTL of the base.
 
 The flags are cleared in the cycle after the decode cycle. A flag that an
 error sets in the decode cycle itself stays 1, so an error is never lost to a
@@ -1332,3 +1332,79 @@ are cleared too. An illegal count behind the clear always sets
 stat_err_count. Software that must not lose such an error sends no further
 beat and no bist_start until stat_busy has read 0 again (Mersin-SRT
 interface, section 2).
+
+21. Clock gates of the top
+--------------------------
+
+21.1 Gated banks
+~~~~~~~~~~~~~~~~
+
+From release 1.3 the top clocks each register bank that holds in most cycles
+through a clock gate of its own (srt_clock_gate, the kit's latch-based
+integrated clock gate). The gate's test enable is scan_en, so every gated
+flop is clocked in scan shift. A gated bank has no hold multiplexer. Its
+enable is the bank's exact load condition, so a load in a cycle in which the
+bank should hold changes what it holds. None of the gated banks has a reset.
+
+The 45 gates and their banks are listed below. The load rate is the share of
+core clock cycles in which the gate opens in the workload run at the peak
+rate (run record Power recovery).
+
+==========================  =====  =========  ============================  ==========
+bank                        gates  flops      enable                        load rate
+==========================  =====  =========  ============================  ==========
+packer record queue entry   6      801 each   push, at the write pointer    0.096
+merge FIFO store entry      15     90 each    push, at the write pointer    0.037-0.042
+merge leaf skid             8      91 each    push while the skid is empty  0.072
+merge node skid, nodes 0-5  6      91 each    emit                          0.143-0.286
+merge node skid, root       1      91         emit while the output holds   0.251
+dealer key and slot         8      89 each    deal to that tile             0.072
+run buffer queue tail       1      96         take while the head stalls    0.000
+==========================  =====  =========  ============================  ==========
+
+The packer's six-record queue is written once a record and read through a
+one-hot read pointer, so an entry's 801 flops stay still from the record's
+arrival until the entry is reused. Up to release 1.2 the queue shifted one
+entry toward the head on every retired record and kept every flop clocked.
+The head and the next record reach the beat shifter through an AND-OR
+selection on the read pointer, which adds no register and no cycle of
+latency. The held count and m_axis_tready path are unchanged.
+
+The skids of the merge leaves load on every push while empty, and those of
+the merge nodes below the root on every emit. A skid is read only once it is
+valid, and it becomes valid only on a push or emit in a cycle in which the
+output is held, so the wider enable changes no output. It keeps the next
+node's key compare, which decides whether the output is held, off the gate
+enables. The root's output is held by the merge FIFO's registered ready, so
+its skid keeps the exact condition.
+
+21.2 Banks left ungated
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank is left ungated when a gate would save little or its enable could not
+be tested. The rules are listed below.
+
+==================================================  =============================================
+bank                                                reason
+==================================================  =============================================
+fabric bus pipeline (fab_clk)                       its data is checked at the port every cycle
+run buffer write data, address, enables             launch into the run buffer macros, whose clock
+                                                    is taken from the leaf of such a register
+packer key stages, payload register, output beat,   load in 57% to 100% of the cycles
+merge FIFO head, root output, realigner registers
+merge leaf and node outputs                         the enable depends on the next node's key
+                                                    compare, too late for a gate ahead of the flops
+free map words, memory test                         an extra load leaves the contents unchanged, so
+                                                    an enable fault would not be seen
+configuration, status, pointers and counters        fewer than 16 flops, or a synchronous reset
+run buffer queue head                               loads in every cycle at the peak rate
+==================================================  =============================================
+
+21.3 Layout
+~~~~~~~~~~~
+
+Each gate is placed beside the flops that it drives and the clock tree is
+built through it. A gate whose flops all lie in one tile's interface guide
+joins that guide. The layout may resize and swap gate cells. The enable of a
+gate reaches it ahead of its flops' clock by the gated subtree's insertion,
+so the gating check is listed with the worst paths of both grades.

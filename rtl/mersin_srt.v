@@ -157,6 +157,7 @@ module mersin_srt (
     srt_run_buffer u_run_buffer (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .tok_valid     (tok_valid),
         .tok_ready     (tok_ready),
         .tok_record    (tok_record),
@@ -217,6 +218,7 @@ module mersin_srt (
     srt_key_deal u_key_deal (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .dtok_valid  (dtok_valid),
         .dtok_ready  (dtok_ready),
         .dtok_record (dtok_record),
@@ -685,6 +687,7 @@ module mersin_srt (
     srt_merge u_merge (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .run_valid   (run_valid),
         .run_ready   (run_ready),
         .run_key     (run_key),
@@ -708,6 +711,7 @@ module mersin_srt (
     srt_out_pack u_out_pack (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .mf_valid      (mf_valid),
         .mf_ready      (mf_ready),
         .mf_key        (mf_key),

@@ -4,6 +4,7 @@
 module srt_key_deal (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         dtok_valid,
     output wire         dtok_ready,
@@ -21,8 +22,8 @@ module srt_key_deal (
 
     output reg  [7:0]   key_valid,
     input  wire [7:0]   key_ready,
-    output reg  [639:0] key_data,
-    output reg  [71:0]  key_slot,
+    output wire [639:0] key_data,
+    output wire [71:0]  key_slot,
     output reg  [7:0]   key_close,
 
     output reg          mask_valid,
@@ -127,12 +128,25 @@ module srt_key_deal (
                 end
             end
 
-            always @(posedge clk) begin
-                if (load_key[t]) begin
-                    key_data[80*t +: 80] <= dtok_key;
-                    key_slot[9*t +: 9] <= dtok_slot;
-                end
+            wire key_clk;
+
+            srt_clock_gate u_key_gate (
+                .clk         (clk),
+                .enable      (load_key[t]),
+                .test_enable (scan_en),
+                .gated_clk   (key_clk)
+            );
+
+            reg [79:0] key_word;
+            reg [8:0]  slot_word;
+
+            always @(posedge key_clk) begin
+                key_word <= dtok_key;
+                slot_word <= dtok_slot;
             end
+
+            assign key_data[80*t +: 80] = key_word;
+            assign key_slot[9*t +: 9] = slot_word;
         end
     endgenerate
 

@@ -4,6 +4,7 @@
 module srt_merge (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire [7:0]   run_valid,
     output reg  [7:0]   run_ready,
@@ -145,13 +146,23 @@ module srt_merge (
                 end
             end
 
-            always @(posedge clk) begin
-                if (~main_free & ~skid_valid) begin
-                    skid_key   <= run_key[80*t +: 80];
-                    skid_slot  <= run_slot[9*t +: 9];
-                    skid_last  <= in_last;
-                    skid_empty <= in_empty;
-                end
+            // The skid is read only once it is valid, so it loads on every
+            // push while empty. That keeps the node's key compare, which
+            // decides leaf_ready, off the gate enable.
+            wire skid_clk;
+
+            srt_clock_gate u_skid_gate (
+                .clk         (clk),
+                .enable      (~skid_valid & push),
+                .test_enable (scan_en),
+                .gated_clk   (skid_clk)
+            );
+
+            always @(posedge skid_clk) begin
+                skid_key   <= run_key[80*t +: 80];
+                skid_slot  <= run_slot[9*t +: 9];
+                skid_last  <= in_last;
+                skid_empty <= in_empty;
             end
 
             assign leaf_valid[t]         = main_valid;
@@ -187,9 +198,12 @@ module srt_merge (
     genvar n;
     generate
         for (n = 0; n < 7; n = n + 1) begin : g_node
-            srt_merge_node u_node (
+            srt_merge_node #(
+                .SKID_ON_EMIT (n < 6)
+            ) u_node (
                 .clk       (clk),
                 .rst_n     (rst_n),
+                .scan_en   (scan_en),
                 .a_valid   (source_valid[2*n]),
                 .a_ready   (source_ready[2*n]),
                 .a_key     (source_key[80*(2*n) +: 80]),
@@ -229,6 +243,7 @@ module srt_merge (
     ) u_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (root_valid & ~root_empty),
         .in_ready  (fifo_ready),
         .in_data   ({node_key[559:480], node_slot[62:54], node_last[6]}),

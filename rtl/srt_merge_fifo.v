@@ -6,6 +6,7 @@ module srt_merge_fifo #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
 
     input  wire             in_valid,
     output reg              in_ready,
@@ -21,7 +22,7 @@ module srt_merge_fifo #(
     // store is empty whenever the head is.
     localparam STORE_LAST = 4'd14;
 
-    reg [WIDTH-1:0] store [0:14];
+    wire [WIDTH-1:0] store [0:14];
     reg [3:0]       store_count;
     reg [3:0]       write_pointer;
     reg [3:0]       read_pointer;
@@ -57,10 +58,26 @@ module srt_merge_fifo #(
     // Store and head
     // Every push writes the free entry at the write pointer, so mf_ready
     // stays off the store enables. Only a store write moves the pointer.
-    always @(posedge clk) begin
-        if (push)
-            store[write_pointer] <= in_data;
-    end
+    // Each entry has a clock gate of its own, open only for its write.
+    genvar entry;
+    generate
+        for (entry = 0; entry <= STORE_LAST; entry = entry + 1) begin : g_store
+            wire             entry_clk;
+            reg  [WIDTH-1:0] data;
+
+            srt_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push & (write_pointer == entry)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                data <= in_data;
+
+            assign store[entry] = data;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (head_free)

@@ -1,9 +1,12 @@
 //------------------------------------------------------------------------------
 // srt_merge_node.v  Two-way merge node with output skid buffer
 //------------------------------------------------------------------------------
-module srt_merge_node (
+module srt_merge_node #(
+    parameter SKID_ON_EMIT = 1
+) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        a_valid,
     output wire        a_ready,
@@ -114,13 +117,24 @@ module srt_merge_node (
         end
     end
 
-    always @(posedge clk) begin
-        if (~main_free & emit) begin
-            skid_key   <= new_key;
-            skid_slot  <= new_slot;
-            skid_last  <= new_last;
-            skid_empty <= new_empty;
-        end
+    // The skid is read only after a cycle in which the output was held, so
+    // it can load on every emit. Below the root that keeps the next node's
+    // key compare, which decides out_ready, off the gate enable.
+    wire skid_load = SKID_ON_EMIT ? emit : (~main_free & emit);
+    wire skid_clk;
+
+    srt_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_key   <= new_key;
+        skid_slot  <= new_slot;
+        skid_last  <= new_last;
+        skid_empty <= new_empty;
     end
 
 endmodule

@@ -4,6 +4,7 @@
 module srt_out_pack (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         mf_valid,
     output reg          mf_ready,
@@ -82,20 +83,65 @@ module srt_out_pack (
     //--------------------------------------------------------------------------
     // Record queue
     //--------------------------------------------------------------------------
-    // Entry 0 is the head record, entry 1 the one that follows it
-    wire [800*DEPTH-1:0] queue_data;
-    wire [DEPTH-1:0]     queue_last;
-    reg  [DEPTH-1:0]     queue_valid;
-    reg  [4:0]           position;
+    // A record is written once, into the entry at the write pointer, and read
+    // at the read pointer, so an entry's flops stay still until it is reused.
+    // Both pointers are one-hot.
+    reg  [DEPTH-1:0] write_select;
+    reg  [DEPTH-1:0] read_select;
+    reg  [2:0]       count;
+    wire [DEPTH-1:0] next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+
+    wire [799:0]     entry_data [0:DEPTH-1];
+    wire [DEPTH-1:0] entry_last;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+            wire        entry_clk;
+            reg [799:0] data;
+            reg         last;
+
+            srt_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push & write_select[entry]),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data <= incoming;
+                last <= incoming_last;
+            end
+
+            assign entry_data[entry] = data;
+            assign entry_last[entry] = last;
+        end
+    endgenerate
+
+    // Head and next record, AND-OR selected by the one-hot pointers
+    reg [799:0] head_data;
+    reg [703:0] next_data;
+
+    integer select;
+    always @(*) begin
+        head_data = 800'd0;
+        next_data = 704'd0;
+        for (select = 0; select < DEPTH; select = select + 1) begin
+            head_data = head_data | ({800{read_select[select]}} & entry_data[select]);
+            next_data = next_data | ({704{next_select[select]}} & entry_data[select][703:0]);
+        end
+    end
 
     //--------------------------------------------------------------------------
     // Beat selection
     //--------------------------------------------------------------------------
     // position counts the 32-bit words of the head record already sent
+    reg  [4:0] position;
+
     wire advance = ~m_axis_tvalid | m_axis_tready;
-    wire head_valid = queue_valid[0];
-    wire next_valid = queue_valid[1];
-    wire head_last = queue_last[0];
+    wire head_valid = count != 3'd0;
+    wire next_valid = count > 3'd1;
+    wire head_last = |(read_select & entry_last);
     wire head_done = position >= 5'd9;
     wire ends_run = head_last & head_done;
     wire needs_next = ~head_last & (position > 5'd9);
@@ -105,8 +151,8 @@ module srt_out_pack (
 
     // The next run starts on a new beat, so its bytes never join this one.
     // The shifter reads words 0 to 46 of the head and next records.
-    wire [703:0]  next_part = head_last ? 704'd0 : queue_data[1503:800];
-    wire [1503:0] window = {next_part, queue_data[799:0]};
+    wire [703:0]  next_part = head_last ? 704'd0 : next_data;
+    wire [1503:0] window = {next_part, head_data};
 
     // Word shifter, one stage per bit of position
     wire [991:0] shift_16 = position[4] ? window[1503:512] : window[991:0];
@@ -166,47 +212,21 @@ module srt_out_pack (
     end
 
     //--------------------------------------------------------------------------
-    // Queue update
+    // Queue pointers
     //--------------------------------------------------------------------------
-    // On a retire every entry moves one toward the head, and a returning
-    // record lands behind the last valid one.
-    wire [800*DEPTH-1:0] data_above = {800'd0, queue_data[800*DEPTH-1:800]};
-    wire [DEPTH-1:0]     last_above = {1'b0, queue_last[DEPTH-1:1]};
-    wire [DEPTH-1:0]     valid_above = {1'b0, queue_valid[DEPTH-1:1]};
-    wire [DEPTH-1:0]     valid_below = {queue_valid[DEPTH-2:0], 1'b1};
-
-    genvar entry;
-    generate
-        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
-            reg [799:0] data;
-            reg         last;
-
-            wire land = retire ? push & queue_valid[entry] & ~valid_above[entry]
-                               : push & ~queue_valid[entry] & valid_below[entry];
-
-            always @(posedge clk) begin
-                if (land) begin
-                    data <= incoming;
-                    last <= incoming_last;
-                end
-                else if (retire) begin
-                    data <= data_above[800*entry +: 800];
-                    last <= last_above[entry];
-                end
-            end
-
-            assign queue_data[800*entry +: 800] = data;
-            assign queue_last[entry] = last;
-        end
-    endgenerate
-
     always @(posedge clk) begin
-        if (!rst_n)
-            queue_valid <= {DEPTH{1'b0}};
-        else if (retire && !push)
-            queue_valid <= {1'b0, queue_valid[DEPTH-1:1]};
-        else if (push && !retire)
-            queue_valid <= {queue_valid[DEPTH-2:0], 1'b1};
+        if (!rst_n) begin
+            write_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+            read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+            count <= 3'd0;
+        end
+        else begin
+            if (push)
+                write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+            if (retire)
+                read_select <= next_select;
+            count <= count + {2'd0, push} - {2'd0, retire};
+        end
     end
 
     //--------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 module srt_run_buffer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         tok_valid,
     output wire         tok_ready,
@@ -109,9 +110,20 @@ module srt_run_buffer (
     always @(posedge clk) begin
         if (~head_valid | pop)
             head_entry <= tail_valid ? tail_entry : entry_in;
-        if (take & head_valid & ~pop)
-            tail_entry <= entry_in;
     end
+
+    // The tail holds a token only while the dealer stalls
+    wire tail_clk;
+
+    srt_clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (take & head_valid & ~pop),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
+
+    always @(posedge tail_clk)
+        tail_entry <= entry_in;
 
     assign dtok_valid = head_valid;
     assign {dtok_record, dtok_close, dtok_cfg, dtok_count, dtok_key, dtok_slot} = head_entry;
