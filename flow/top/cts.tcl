@@ -90,9 +90,33 @@ dict for {key ram} $rams {
             set leaf_buffer [$iterm getInst]
         }
     }
+    # A register that launches into a macro must hang off the free-running
+    # tree, or the macro would be clocked only when that register's gate
+    # opens. Its leaf driver must be a tree buffer, and every driver up to
+    # the clock port a buffer or inverter.
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        error "[$ram getName]: leaf driver [$leaf_buffer getName] of [[$nearest getInst] getName] is a [[$leaf_buffer getMaster] getName], not a buffer"
+    }
     foreach iterm [$leaf_buffer getITerms] {
         if {[$iterm isInputSignal]} {
             set parent [$iterm getNet]
+        }
+    }
+    set net $parent
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            error "[$ram getName]: the tree above [$leaf_buffer getName] passes [expr {$driver eq "" ? "an undriven net" : [[$driver getMaster] getName]}] on [$net getName]"
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
         }
     }
     lassign [split $key ,] bank lane

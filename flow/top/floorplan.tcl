@@ -217,6 +217,34 @@ dict for {number tile} $tiles {
         }
     }
 }
+# A clock gate whose registers all lie in one guide joins that guide, so that
+# it sits beside them and its own tree stays short
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $claims $inst]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set owners {}
+    foreach iterm [$gated getITerms] {
+        set sink [$iterm getInst]
+        if {$sink eq $inst} {
+            continue
+        }
+        if {![dict exists $claims $sink]} {
+            set owners {}
+            break
+        }
+        lappend owners [dict get $claims $sink]
+    }
+    set owners [lsort -unique $owners]
+    if {[llength $owners] == 1 && [llength [lindex $owners 0]] == 1} {
+        dict set claims $inst [lindex $owners 0]
+    }
+}
+
 set guide_report {}
 dict for {number box} $tile_boxes {
     lassign $box x1 y1 x2 y2

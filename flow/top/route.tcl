@@ -41,7 +41,13 @@ repair_design_with_scan_enable -slew_margin $route_slew_margin -cap_margin $rout
 detailed_placement -max_displacement $max_displacement
 
 # The repaired design is routed again in full, since the incremental update
-# gives the nets that it moves only three passes
+# gives the nets that it moves only three passes. The first route's
+# congestion markers are dropped beforehand, since a route that stores none
+# of its own writes the earlier ones into its report.
+set marker_category [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$marker_category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $marker_category
+}
 file delete -force $build_dir/congestion.rpt
 global_route -verbose -congestion_iterations $route_rounds -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing

@@ -215,7 +215,9 @@ set spare_strip_offset  5.0
 set place_density       0.50
 set routing_layers      M2-M7
 set clock_layers        M4-M7
-set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Clock gates stay open to repair, which may resize or swap them for one with
+# a shorter enable setup, as in the tile
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
 set tie_high            {TIEHIx1_ASAP7_75t_R H}
 set tie_low             {TIELOx1_ASAP7_75t_R L}
 set port_buffer         BUFx2_ASAP7_75t_R
