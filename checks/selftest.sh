@@ -71,6 +71,17 @@ if need "$build/mersin_srt/3_place.def" "$build/mersin_srt/reports/scan_chains.t
         env CHECK_DEF="$out/top_cut_chain.def" TILE_LEF="$build/srt_tile/views/srt_tile.lef" $pnr flow/check_top_floorplan.tcl
 fi
 
+case=macro-clock
+if need "$build/mersin_srt/4_cts.odb"; then
+    expect "run buffer macro clocked beside a gated register" "macro clock: the tree above .* passes .*ICG" \
+        "$out/macro_clock.log" env CASE_DB="$build/mersin_srt/4_cts.odb" \
+            CASE_UNGATED='u_run_buffer.macro_addr\[12\]$_DFF_P_' \
+            CASE_GATED='u_out_pack.g_entry\[0\].data\[5\]$_DFF_P_' \
+            ${FLAT_PNR:-$pnr} checks/macro_clock_case.tcl
+    grep -q "^macro clock: control" "$out/macro_clock.log" \
+        || { echo "MISSED  macro-clock: the control register did not pass"; missed=$((missed + 1)); caught=$((caught - 1)); }
+fi
+
 case=floorplan-tile
 if need "$build/srt_tile/placed.def" "$build/srt_tile/reports/scan_chains.txt"; then
     cut_chain_def "$build/srt_tile/reports/scan_chains.txt" "$build/srt_tile/placed.def" "$out/tile_cut_chain.def" > "$out/tile_cut_chain.txt"

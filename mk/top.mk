@@ -62,7 +62,7 @@ top_lane_script         := flow/lane/trial.tcl
 top_lane_inputs         := $(top_lane_script)               $(TOP_FLOW)/grid_cells.tcl $(TOP_DESIGN)
 top_cts_script          := $(TOP_FLOW)/cts.tcl
 top_cts_inputs          := $(top_cts_script)                $(TOP_FLOW)/report_stage.tcl \
-                           $(TOP_BUILD)/3_place.odb $(TOP_TIMING)
+                           $(TOP_FLOW)/macro_clock.tcl $(TOP_BUILD)/3_place.odb $(TOP_TIMING)
 top_route_script        := $(TOP_FLOW)/route.tcl
 top_route_inputs        := $(top_route_script)              $(TOP_FLOW)/report_stage.tcl \
                            $(TOP_BUILD)/4_cts.odb $(TOP_TIMING)

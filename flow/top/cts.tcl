@@ -5,6 +5,7 @@
 source flow/top/settings.tcl
 source flow/top/queries.tcl
 source flow/top/report_stage.tcl
+source flow/top/macro_clock.tcl
 
 read_db $build_dir/3_place.odb
 source flow/top/libraries.tcl
@@ -84,41 +85,7 @@ dict for {key ram} $rams {
 
     # The macro's clock pin loads as much as fifty registers, so it gets a
     # buffer of its own, a copy of that leaf's buffer on the same parent net
-    set leaf [$nearest getNet]
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set leaf_buffer [$iterm getInst]
-        }
-    }
-    # A register that launches into a macro must hang off the free-running
-    # tree, or the macro would be clocked only when that register's gate
-    # opens. Its leaf driver must be a tree buffer, and every driver up to
-    # the clock port a buffer or inverter.
-    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-        error "[$ram getName]: leaf driver [$leaf_buffer getName] of [[$nearest getInst] getName] is a [[$leaf_buffer getMaster] getName], not a buffer"
-    }
-    foreach iterm [$leaf_buffer getITerms] {
-        if {[$iterm isInputSignal]} {
-            set parent [$iterm getNet]
-        }
-    }
-    set net $parent
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-            error "[$ram getName]: the tree above [$leaf_buffer getName] passes [expr {$driver eq "" ? "an undriven net" : [[$driver getMaster] getName]}] on [$net getName]"
-        }
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-    }
+    lassign [free_running_leaf $nearest] leaf_buffer parent
     lassign [split $key ,] bank lane
     # Cell and net take different names, since Verilog gives both one scope
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] macro_clock_buffer_${bank}_${lane}]
