@@ -135,6 +135,25 @@ foreach side {max min} {
     puts [format "flat %s %-9s %-4s  %-5s across tile ports %9s ps" $grade $mode $corner [dict get {max setup min hold} $side] $slack]
 }
 
+# Clock gate enables, the top's and the tiles', which the groups above may
+# leave out
+set gate_enables [get_pins -quiet -hierarchical -filter "lib_pin_name == ENA"]
+set gate_enables [lmap pin $gate_enables {expr {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}}]
+if {$gate_enables ne ""} {
+    foreach scope {top tile} pattern {{^(?!u_tile_\d+/)} {^u_tile_\d+/}} {
+        set pins [lmap pin $gate_enables {expr {[regexp $pattern [get_full_name $pin]] ? $pin : [continue]}}]
+        set paths [expr {$pins eq "" ? {} : [find_timing_paths -to $pins -path_delay max -group_path_count 1]}]
+        if {$paths eq ""} {
+            puts [format "flat %s %-9s %-4s  gating %-4s none" $grade $mode $corner $scope]
+            continue
+        }
+        set path [lindex $paths 0]
+        puts [format "flat %s %-9s %-4s  gating %-4s %9.1f ps at %s (%d enables)" $grade $mode $corner $scope \
+                  [get_property $path slack] [get_full_name [get_property $path endpoint]] [llength $pins]]
+        report_checks -to [get_full_name [get_property $path endpoint]] -path_delay max -format full_clock_expanded -digits 1
+    }
+}
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 
