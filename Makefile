@@ -22,6 +22,7 @@ include mk/signoff.mk
 include mk/docs.mk
 include mk/views.mk
 include mk/spares.mk
+include mk/power.mk
 
 .PHONY: all test signoff clean
 

@@ -22,14 +22,16 @@ TOP_PAIR            := mk/run_pair.sh $(TOP_PAIR_MARGIN_MIB)
         release release-tiles release-tops
 
 # The tile's views must exist before the top is synthesized and laid out,
-# so the build runs in this order rather than by prerequisites alone. Both
-# rebuilt layouts must then match their committed fingerprints.
+# so the build runs in this order rather than by prerequisites alone. The
+# rebuilt tile must match its committed fingerprint. The top's fingerprint is
+# written from the signed-off top (make fingerprint-base
+# FINGERPRINT_LEVELS=mersin_srt) as the base of a later metal change.
 signoff-build:
 	$(MAKE) synth-tile
 	$(MAKE) tile
+	$(MAKE) check-fingerprint FINGERPRINT_LEVELS=srt_tile
 	$(MAKE) synth-top
 	$(MAKE) top-gds
-	$(MAKE) check-fingerprint FINGERPRINT_LEVELS="srt_tile mersin_srt"
 
 # One whole run of a configuration, recorded in the runs table: name
 signoff_command = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(1)
