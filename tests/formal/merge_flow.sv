@@ -31,6 +31,7 @@ module leaf_flow_check (
     wire [8:0]  mf_slot;
     wire        mf_last;
     wire        merge_empty;
+    wire        scan_en = 1'b0;
 
     srt_merge u_merge (.*);
 
@@ -102,7 +103,10 @@ endmodule
 // Node, on any pair of leaves or nodes
 //------------------------------------------------------------------------------
 // The script cuts the key compare free, so the proof holds for any keys.
-module node_flow_check (
+// SKID_ON_EMIT is 0 for the root, whose skid loads only on a held output.
+module node_flow_check #(
+    parameter SKID_ON_EMIT = 1
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        a_valid,
@@ -124,8 +128,11 @@ module node_flow_check (
     wire [8:0]  out_slot;
     wire        out_last;
     wire        out_empty;
+    wire        scan_en = 1'b0;
 
-    srt_merge_node u_node (.*);
+    srt_merge_node #(
+        .SKID_ON_EMIT (SKID_ON_EMIT)
+    ) u_node (.*);
 
     reg started  = 1'b0;
     reg a_wait   = 1'b0;
@@ -205,6 +212,7 @@ module fifo_flow_check (
     wire        in_ready;
     wire        out_valid;
     wire [89:0] out_data;
+    wire        scan_en = 1'b0;
 
     srt_merge_fifo #(
         .WIDTH (90)

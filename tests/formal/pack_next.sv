@@ -24,6 +24,7 @@ module pack_next_check (
     wire         m_axis_tlast;
     wire         m_axis_tvalid;
     wire         pack_empty;
+    wire         scan_en = 1'b0;
 
     // Run buffer read return, three cycles after the request
     reg  [2:0] read_pipe;
@@ -65,12 +66,15 @@ module pack_next_check (
     end
 
     // Head past word 9 and not the last of its run
-    wire advance    = ~m_axis_tvalid | m_axis_tready;
-    wire needs_next = u_pack.queue_valid[0] & ~u_pack.queue_last[0] & (u_pack.position > 5'd9);
+    wire advance     = ~m_axis_tvalid | m_axis_tready;
+    wire head_queued = u_pack.count != 3'd0;
+    wire next_queued = u_pack.count > 3'd1;
+    wire head_last   = |(u_pack.read_select & u_pack.entry_last);
+    wire needs_next  = head_queued & ~head_last & (u_pack.position > 5'd9);
 
     always @(*)
         if (started)
-            assert (!(needs_next & advance & ~u_pack.queue_valid[1]));
+            assert (!(needs_next & advance & ~next_queued));
 
 `ifdef REACH
     always @(*)

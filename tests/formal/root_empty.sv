@@ -33,12 +33,14 @@ module deal_tile0_check (
     wire [3:0]   tile_count;
     wire [7:0]   run_length;
     wire         err_count;
+    wire         status_clear;
     wire [7:0]   key_valid;
     wire [639:0] key_data;
     wire [71:0]  key_slot;
     wire [7:0]   key_close;
     wire         mask_valid;
     wire [7:0]   mask;
+    wire         scan_en = 1'b0;
 
     srt_cfg u_cfg (.*);
     srt_key_deal u_key_deal (.*);
@@ -93,6 +95,7 @@ module root_empty_check (
     wire [8:0]  mf_slot;
     wire        mf_last;
     wire        merge_empty;
+    wire        scan_en = 1'b0;
 
     srt_merge u_merge (.*);
 
