@@ -14,6 +14,7 @@ mkdir -p "$out"
 {
     echo model/fakeram7_256x256.v
     echo model/asap7_icg.v
+    echo model/asap7_and.v
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" || exit 1
     echo checks/four_state_tb.sv
 } > "$out/files.f" || { echo "four_state: no file list"; exit 1; }

@@ -203,10 +203,11 @@ module power_off_tb;
 
   wire [151:0] top_control = {leaf_control, node_control, tile_use,
                               dut.u_key_deal.key_valid, dut.u_key_deal.key_close};
-  wire [36:0]  pwr_control = {dut.u_pwr_ctrl.state, dut.u_pwr_ctrl.count, dut.u_pwr_ctrl.iso_en,
+  wire [45:0]  pwr_control = {dut.u_pwr_ctrl.state, dut.u_pwr_ctrl.count, dut.u_pwr_ctrl.iso_en,
                               dut.u_pwr_ctrl.tile_rst_n, dut.u_pwr_ctrl.clocks_on,
                               dut.u_pwr_ctrl.accept_stop, dut.u_merge.u_fifo.store_count,
-                              dut.u_merge.u_fifo.out_valid, dut.u_out_pack.held, dut.u_out_pack.queue_valid,
+                              dut.u_merge.u_fifo.out_valid, dut.u_out_pack.held, dut.u_out_pack.count,
+                              dut.u_out_pack.write_select, dut.u_out_pack.read_select,
                               dut.u_out_pack.position};
   wire [20:0]  port_control = {s_axis_tready, m_axis_tvalid, m_axis_tlast, pmu_sleep_ack, bist_done,
                                bist_fail, stat_busy, stat_err_partial, stat_err_count, stat_err_bist,

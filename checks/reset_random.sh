@@ -17,6 +17,7 @@ import json, sys
 design = json.load(open(sys.argv[1]))
 print("model/fakeram7_256x256.v")
 print("model/asap7_icg.v")
+print("model/asap7_and.v")
 print("\n".join(design["files"] + design["bench"]["files"]))
 PY
 

@@ -32,25 +32,29 @@ $(POWER_OUT)/bank_rates.log: checks/bank_rates_tb.sv
 # Gate enable rates on the present RTL
 $(POWER_OUT)/gate_rates.log: checks/gate_rates_tb.sv $(TOP_RTL) tb/srt_tb.sv model/srt_model.sv
 	mkdir -p $(POWER_OUT)
-	{ echo model/fakeram7_256x256.v; echo model/asap7_icg.v; \
+	{ echo model/fakeram7_256x256.v; echo model/asap7_icg.v; echo model/asap7_and.v; \
 	  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
 	  echo checks/gate_rates_tb.sv; } > $(POWER_OUT)/gate_rates.f
 	$(SIM_RUN) -s 1 gate_rates_tb $(POWER_OUT)/gate_rates.f $@.new +test=workload +period_ns=1.25
 	grep -q '^GATES DONE' $@.new || { echo "power-rates: no GATES DONE line in $@.new"; exit 1; }
 	mv $@.new $@
 
-# Tables of the run record Power recovery, from the two top runs of each build
+# Tables of the run record Power recovery, from the two top runs of each
+# build, written into runs/power
+POWER_TABLES := runs/power
+
 power-tables: power-rates
 	@[ -n "$(BEFORE_BUILD)" ] || { echo "power-tables: BEFORE_BUILD names no release 1.2 build"; exit 1; }
+	@mkdir -p $(POWER_TABLES)
 	@for grade in 800 900; do \
 	    run=mersin_srt; [ $$grade = 900 ] && run=mersin_srt_900; \
 	    python3 runs/bank_table.py $(BEFORE_BUILD)/so/$$run/power/instances.tsv $(BEFORE_BUILD)/mersin_srt/final.v \
-	        $(POWER_OUT)/bank_rates.log > $(POWER_OUT)/banks_before_$$grade.rst || exit 1; \
+	        $(POWER_OUT)/bank_rates.log > $(POWER_TABLES)/banks_before_$$grade.rst || exit 1; \
 	    python3 runs/unit_power.py $(BEFORE_BUILD)/so/$$run/power/instances.tsv $(BEFORE_BUILD)/mersin_srt/final.v \
-	        > $(POWER_OUT)/units_before_$$grade.rst || exit 1; \
+	        > $(POWER_TABLES)/units_before_$$grade.rst || exit 1; \
 	    python3 runs/unit_power.py $(BUILD)/so/$$run/power/instances.tsv $(BUILD)/mersin_srt/final.v \
-	        > $(POWER_OUT)/units_after_$$grade.rst || exit 1; \
+	        > $(POWER_TABLES)/units_after_$$grade.rst || exit 1; \
 	    python3 runs/gated_banks.py $(BUILD)/so/$$run/power/instances.tsv $(BUILD)/mersin_srt/final.v \
-	        $(BUILD)/mersin_srt/final.def $(POWER_OUT)/gate_rates.log > $(POWER_OUT)/gates_after_$$grade.rst || exit 1; \
+	        $(BUILD)/mersin_srt/final.def $(POWER_OUT)/gate_rates.log > $(POWER_TABLES)/gates_after_$$grade.rst || exit 1; \
 	done
-	@ls $(POWER_OUT)/*.rst
+	@ls $(POWER_TABLES)/*.rst

@@ -22,16 +22,27 @@ module srt_iso_clamp (
     output wire [15:0] scan_out
 );
 
-    // Shared enables, one AND gate per output bit
     wire pass = ~iso_en;
     wire scan_pass = ~iso_en | scan_en;
 
-    assign key_ready = tile_key_ready & pass;
-    assign run_valid = tile_run_valid & pass;
-    assign run_key = tile_run_key & {80{pass}};
-    assign run_slot = tile_run_slot & {9{pass}};
-    assign run_last = tile_run_last & pass;
-    assign run_empty = tile_run_empty & pass;
-    assign scan_out = tile_scan_out & {16{scan_pass}};
+    // Each tile output meets one kit AND cell, so that synthesis cannot fold
+    // a clamp into other gates and put an inverter on a powered-down output
+    wire [108:0] tile_side = {tile_scan_out, tile_run_empty, tile_run_last, tile_run_slot,
+                              tile_run_key, tile_run_valid, tile_key_ready};
+    wire [108:0] enables   = {{16{scan_pass}}, {93{pass}}};
+    wire [108:0] clamped;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 109; bit_index = bit_index + 1) begin : g_and
+            AND2x2_ASAP7_75t_R u_and (
+                .A (tile_side[bit_index]),
+                .B (enables[bit_index]),
+                .Y (clamped[bit_index])
+            );
+        end
+    endgenerate
+
+    assign {scan_out, run_empty, run_last, run_slot, run_key, run_valid, key_ready} = clamped;
 
 endmodule
