@@ -92,6 +92,12 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Clamp cells of the RTL, one kit AND cell a tile output
+set clamp_cells [get_cells -hierarchical -quiet u_clamp_*/g_and*u_and]
+if {[llength $clamp_cells]} {
+    set_dont_touch $clamp_cells
+}
+
 #------------------------------------------------------------------------------
 # Constraints
 #------------------------------------------------------------------------------
