@@ -66,7 +66,7 @@
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=clear"
     ],
     "timescale": "1ns/1ps"
   },
