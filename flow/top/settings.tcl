@@ -144,7 +144,9 @@ set corner_clear_depth  16.0
 set corner_clear_band   8.0
 # Placement keep-out in the tile band beside those corners (um)
 set corner_keepout_x    10.0
-set corner_keepout_y    10.0
+# 16 um, not 10: with the gated top the west end's drivers packed just above
+# a 10 um keep-out, and the front past tile 0's corner ran two tracks over
+set corner_keepout_y    16.0
 set corner_keepout_gap  1.0
 
 # Via cuts that keep V6 and V8 spacing
