@@ -179,8 +179,38 @@ jobs. The mutant check took 663 s against 1,830 s.
 --------------
 
 The tile's rule for its run port is argued from its unload register, not
-proved, because its clock gates are latch cells. The proofs are run by hand
-and not by make or CI. The sign-off command keeps mutants 3, 29 and 93 as
+proved, because its clock gates are latch cells. The proofs are run by
+``make mutant-proofs``, outside CI and make signoff. The sign-off command keeps mutants 3, 29 and 93 as
 survivors, since it cannot make these proofs. The interface's 8-cycle limit
 from a waiting write to ``stat_err_wait`` is not checked, because the cycle of
 the wait is not seen at the ports.
+
+6. Release 1.3
+--------------
+
+The clock gates of release 1.3 changed the RTL of the merge tree, the packer,
+the dealer and the run buffer, and the mutant draw of the top changed with
+it, as did the design descriptions, which run test=clear in place of random
+seed 3. The whole runs of release 1.3 (make signoff of commit 25e0dc6) catch
+29 of 30 and 18 of 20. Three mutants survive: the memory test's
+``fail_seen`` stuck at 0
+(``srt_mbist.v``, line 172), equivalent by the argument of section 3.3, and
+the packer's ``position > 5'd9`` stuck at 0 in ``needs_next``
+(``srt_out_pack.v``, line 147), the mutant of section 3.2 at its new line,
+and a clamp's ``scan_en`` inverted in ``~iso_en | scan_en``
+(``srt_iso_clamp.v``, line 26). The tile's RTL ties its scan outputs to 0, so
+the clamped scan outputs read 0 whatever the clamp's enable, and the third
+is equivalent by that tie, which no proof of the project covers. The root's
+``skid_empty`` mutant is not among the survivors of the new draw.
+
+The three proofs were carried to the gated RTL. Each reads the kit cell
+model of the gate, and after elaboration the formal flow rewrites every flop
+on a gated clock into an enable flop on the free-running clock, whose enable
+is the value that the gate's latch holds at the rising edge (``ENA | SE``).
+A check that no latch is left stops the proof if a gate was not rewritten.
+The packer proof reads the queue's count and read pointer in place of the
+shifting queue's valid bits. The merge flow proofs gained a task for the
+root node, whose skid keeps the exact load condition. ``make mutant-proofs``
+passes every proof task and fails every weakened control as before, and the
+root skid proof still shows that no node on tile 0's side holds a valid
+empty end.

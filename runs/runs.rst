@@ -7,8 +7,9 @@ setup at the slow corner (SS) and hold at the fast corner (FF) unless noted,
 and the record of each run is named by its title in the last column. A dot
 marks a figure that the run does not give. From the top's scan layout on,
 overflow counts the gcell edges one track over the capacity held back for
-pin access at the end of global routing, and fail marks a partial run whose
-electrical check failed. A trial ran on its commit with the changes that its
+pin access at the end of global routing (1 stale marks a report that held
+an earlier route's edge), and fail marks a partial run whose electrical
+check failed. A trial ran on its commit with the changes that its
 record lists, and its slacks are the router's own, at global route or after
 routing. The partial runs of the speed grade of 900 MHz are sign-off runs with
 ``--only timing``, whose slacks are sign-off's, and the tile's TNS of -0.7 is
@@ -91,4 +92,16 @@ top    f1c70c4  release bars, PASS                mersin_srt_release          +1
 top    f1c70c4  release bars, PASS                mersin_srt_900_release      +38.3     0       +17.5    0         0    12,219.7 um2 cells   Spare cells
 top    f1c70c4  release bars, change, PASS        mersin_srt_eco_release      +173.9    0       +17.5    0         0    12,219.7 um2 cells   Status clear in metal only
 top    f1c70c4  release bars, change, PASS        mersin_srt_eco_900_release  +38.2     0       +17.5    0         0    12,219.7 um2 cells   Status clear in metal only
+top    cf85fae  global route, stopped             top-route                   -13.4     -20     +25.4    1 stale   .    11,891 um2 cells     Power recovery
+top    90aec17  routed, partial (slack, power)    q800                        +152.1    0       +17.5    0         .    11,979 um2 cells     Power recovery
+top    90aec17  routed, partial (slack, power)    q900                        +29.7     0       +17.5    0         .    11,979 um2 cells     Power recovery
+tile   8dd45d8  make signoff, whole, PASS         srt_tile                    +161.8    0       +13.7    0         0    3,665.5 um2 cells    Power recovery
+tile   8dd45d8  make signoff, whole, PASS         srt_tile_900                +22.8     0       +13.7    0         0    3,665.5 um2 cells    Power recovery
+top    8dd45d8  make signoff, whole, PASS         mersin_srt                  +152.1    0       +17.5    0         0    11,978.8 um2 cells   Power recovery
+top    8dd45d8  make signoff, whole, PASS         mersin_srt_900              +29.7     0       +17.5    0         0    11,978.8 um2 cells   Power recovery
+top    1defc06  make signoff, global route        top-route                   .         .       .        2         .    .                    Power recovery
+tile   25e0dc6  make signoff, whole, PASS         srt_tile                    +161.8    0       +13.7    0         0    3,665.5 um2 cells    Power recovery
+tile   25e0dc6  make signoff, whole, PASS         srt_tile_900                +22.8     0       +13.7    0         0    3,665.5 um2 cells    Power recovery
+top    25e0dc6  make signoff, whole, PASS         mersin_srt                  +124.8    0       +16.9    0         0    11,836.2 um2 cells   Power recovery
+top    25e0dc6  make signoff, whole, PASS         mersin_srt_900              +69.7     0       +16.9    0         0    11,836.2 um2 cells   Power recovery
 =====  =======  ================================  ==========================  ========  ======  =======  ========  ===  ===================  ======================================
