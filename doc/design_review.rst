@@ -353,3 +353,79 @@ testbench, flow scripts and configurations. Its findings are listed below.
      - test=clear: a clear sent as soon as stat_busy falls after an illegal
        count
      - fixed: test=clear passes
+
+The clock gating of the top (Mersin-SRT specification, section 21) was
+reviewed after release 1.2 against the same requirements, by reading the
+plan, its locked limits and goal, and the released RTL, testbench, layout
+scripts and configurations. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 33 8 27 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-28
+     - A gate enabled by the load condition alone keeps a synchronous reset
+       out of its bank, so the free map, the memory test, the tile count and
+       the sticky flags would keep their state through a reset.
+     - serious
+     - No bank with a synchronous reset is gated. The 45 gated banks have no
+       reset, and the free map, memory test, configuration and flags keep
+       their hold multiplexers (section 21.2).
+     - the reset runs, the random-start and all-ones gate-level runs of
+       gatesim on the synthesized and final netlists, the four-state boot
+       check of the gated RTL
+     - fixed: gatesim passes in both top runs of make signoff
+   * - DR-29
+     - An enable stuck on over a bank whose next value equals its present one
+       when idle changes nothing that the testbench sees, and sign-off's
+       proof closes no mutant of the top.
+     - serious
+     - Each enable is the bank's exact load condition, so an extra load
+       changes what the bank holds. The free map and the memory test stay
+       ungated.
+     - mutants of both top runs on the gated RTL, in CI and in make signoff
+     - fixed: 29 of 30 and 18 of 20 caught in both top runs
+   * - DR-30
+     - The plan listed banks that fail its own rule or the testbench's port
+       checks: the bus pipeline, the write data, the packer's key stages and
+       the configuration and status registers.
+     - minor
+     - The table of measured load rates decides. Banks that load in over
+       about half the cycles, have fewer than 16 flops or feed the bus port
+       stay ungated.
+     - the bank table of the run record Power recovery
+     - fixed: every bank of the table is gated or left by its rule
+   * - DR-31
+     - The tree script clocks each run buffer macro from the leaf of the
+       nearest register that launches into it, which would be gated or a
+       gate cell if such a register were gated.
+     - minor
+     - Registers that launch into the macros stay ungated, and the script
+       fails on a leaf driver that is not a buffer or a tree above it that
+       passes anything but buffers and inverters.
+     - the memory test in every gate-level run of the final netlist, macro
+       hold at sign-off, and the self-test case macro-clock
+     - fixed: the self-test catches a gated register, sign-off passes
+   * - DR-32
+     - The top's layout barred every ICG cell from repair and sizing, so a
+       new gate would keep the cell that synthesis gave it.
+     - minor
+     - The top's layout may resize and swap gate cells. Synthesis keeps the
+       instantiated cell.
+     - the worst gating check of each grade in the run record
+     - fixed: repair resized or swapped all 53 gates, 40 of them to ICGx8DC
+   * - DR-33
+     - The tile's design description simulates the top RTL and testbench
+       around one tile, so the tile's runs of release 1.2 do not stand for
+       the gated top.
+     - minor
+     - The tile's whole runs are made again in make signoff, beside its
+       fingerprint check.
+     - the tile's whole runs in make signoff and its fingerprint
+     - fixed: both tile runs pass, and the tile matches its fingerprint

@@ -38,18 +38,18 @@ The block takes three supplies, listed below. VDD_SORT feeds the tiles alone
 and is switched by the chip while the unit sleeps (section 3). The die has no
 power switches and no level shifters, since both supplies are 0.7 V and share
 VSS. The currents are the power of the top's whole sign-off run of each grade
-(layout of commit 3e048e7) at the TT corner divided by 0.7 V, with each tile
-at the power of its own run of that grade (2.437 mW at 800 MHz, 2.737 mW at
-900 MHz). The macros count 10 mW each at 800 MHz and 11.25 mW at 900 MHz, so
-the power is an estimate (section 10).
+(release 1.3, make signoff of commit 25e0dc6) at the TT corner divided by
+0.7 V, with each tile at the power of its own run of that grade (2.532 mW
+at 800 MHz, 2.844 mW at 900 MHz). The macros count 10 mW each at 800 MHz
+and 11.25 mW at 900 MHz, so the power is an estimate (section 10).
 
 ========  =======  ================  =====  ============  =====================  =====================
 net       voltage  state             bumps  feed points   current at peak,       current at peak,
                                                           800 MHz                900 MHz
 ========  =======  ================  =====  ============  =====================  =====================
-VDD       0.7 V    always on         11     90            173 mA (121.2 mW)      194 mA (135.6 mW)
-VDD_SORT  0.7 V    off while asleep  10     78            28 mA (19.5 mW)        31 mA (21.9 mW)
-VSS       0 V      always on         21     168           201 mA (140.7 mW)      225 mA (157.5 mW)
+VDD       0.7 V    always on         11     90            156 mA (109.2 mW)      175 mA (122.2 mW)
+VDD_SORT  0.7 V    off while asleep  10     78            29 mA (20.3 mW)        33 mA (22.8 mW)
+VSS       0 V      always on         21     168           185 mA (129.4 mW)      207 mA (144.9 mW)
 ========  =======  ================  =====  ============  =====================  =====================
 
 2.2 Bump array
@@ -438,14 +438,14 @@ timing of paths at a macro pin    the typical view stands in at SS and FF, with 
 power of the top                  each macro counts with the 10 mW (11.25 mW at 900 MHz) that
                                   the sign-off configuration sets, added to what its typical
                                   view gives at the workload's activity
-static drop on VDD and VSS        rests on that power, 74.0 mW of the 121.2 mW on VDD at
-                                  800 MHz and 83.2 mW of the 135.6 mW at 900 MHz
+static drop on VDD and VSS        rests on that power, 74.0 mW of the 109.2 mW on VDD at
+                                  800 MHz and 83.2 mW of the 122.2 mW at 900 MHz
 currents of section 2.1           rest on the same power
 DRC and LVS of the top            the macros are taken as their LEF pins
 ================================  ===========================================================
 
-The power figures come from the top's whole sign-off runs (layout of commit
-3e048e7). Their power is read at the TT corner from the activity of the
+The power figures come from the top's whole sign-off runs of release 1.3
+(make signoff of commit 25e0dc6). Their power is read at the TT corner from the activity of the
 testbench's workload run at each grade's period, without cell delays, so
 glitch power is left out.
 
@@ -477,32 +477,50 @@ configuration beat's other bits stay ignored, so drivers may fill them
 freely. The clear needs no new port, register or timing arc at the ports, so
 the views of sections 9.1 to 9.3 keep their pins and port arcs.
 
-The clear is made in metal only on the layout of release 1.2, whose base
-layers and masks from V5 up are those of the release 1.2 base with spare
-cells (Mersin-SRT specification, section 15.7). Of the top's 1,088 spare
-gates and flops, ten now carry the clear, and the other spares and each
-tile's 288 stay free for later metal-only changes. Their inputs are tied low
-through their groups' ties and their outputs are open, so they draw leakage
-alone. A chip-level flow must keep them, with their ``spare_`` names, and
-must not put them on scan chains.
+Release 1.2 made the clear in metal only on the layout of its base with spare
+cells. From release 1.3 the clear is part of the RTL of the base, and the top
+is laid out again with it, so no spare carries it. The top's 1,088 spare
+gates and flops and each tile's 288 stay free for later metal-only changes.
+Their inputs are tied low through their groups' ties and their outputs are
+open, so they draw leakage alone. A chip-level flow must keep them, with
+their ``spare_`` names, and must not put them on scan chains.
 
-12. Open items
+12. Clock gates in release 1.3
+------------------------------
+
+Release 1.3 clocks 45 banks of the top, 8,329 flops in all, through clock
+gates of the kit (specification, section 21). The ports, the port budgets and
+the timing arcs at the ports are unchanged, so the views of sections 9.1 to
+9.3 keep their pins. Each gate takes scan_en on its test enable, so every
+flop shifts while scan_en is 1, and the top keeps its 48 chains on clk and
+two on fab_clk, of at most 342 flops. The gates and the trees below them are internal to the
+top's netlist and need no constraint at chip level.
+
+The top's power at the peak workload is listed below, with release 1.2's in
+parentheses.
+
+==========================  ==================  ==================
+figure                      800 MHz             900 MHz
+==========================  ==================  ==================
+power of the block          129.45 mW (140.35)            144.94 mW (157.19)
+top's own cells             35.17 mW (46.06)           39.02 mW (51.25)
+==========================  ==================  ==================
+
+13. Open items
 --------------
 
-The six whole sign-off runs of release 1.2, in one make signoff of commit
-f1c70c4 from a fresh clone, end with SIGNOFF PASS, and nothing stands open in
-them. The release bars of all six configurations (the tiles, the base's
-top and the changed top, in both grades) pass from that build. The items
-below stay weak after those runs and the project's own checks of the same
-layout.
+The four whole sign-off runs of release 1.3, in one make signoff of commit
+25e0dc6 from a fresh clone, end with SIGNOFF PASS. The release bars of
+release 1.3 have not been run yet. The items below stay weak after those runs
+and the project's own checks of the same layout.
 
 ==========================================  ==============================================================
 item                                        state
 ==========================================  ==============================================================
 reset synchronizer flops                    four, off the scan chains
-mutant survivors                            three in the top's runs (a merge node's skid_empty, the
-                                            memory test's fail_seen, the packer's needs_next), 28 of 30
-                                            caught and 19 of 20 in control, in both grades
+mutant survivors                            three in the top's runs (the memory test's fail_seen, the
+                                            packer's needs_next, a clamp's scan_en), 29 of 30 caught
+                                            and 18 of 20 in control, in both grades
 DRC                                         the deck ran on 255 of the top's 1,271 windows and on a
                                             sample of the tile's
 LVS                                         the kit has no LVS deck, so metal and vias were traced to

@@ -167,6 +167,14 @@ of the input beat that closes the run or of the last output beat of the run
 before it, whichever is later. At the full input rate the output stays valid
 from the first output beat of a stream to its last.
 
+4.5 Release 1.3
+~~~~~~~~~~~~~~~
+
+Release 1.3 clocks most of the top's data registers through clock gates and
+writes the packer's record queue once a record instead of shifting it. Ports,
+port budgets, cycle timing and output order are unchanged, and the
+locked testbench of release 1.2 passes every run unchanged.
+
 5. Bus
 ------
 

@@ -9,6 +9,10 @@ Both results rest on the whole sign-off runs of each level in each speed
 grade and on the project's own power-off simulation. The runs are listed
 below, and every figure of this document names its run by the name in the
 first column. A new run replaces its row here and the figures that cite it.
+The figures and drop maps below are those of release 1.1. The drop and
+power of release 1.3, with its clock gates, are in the README (section 2)
+and the run record Power recovery. The maps were not redrawn for release
+1.3.
 
 =====================  ==================================  ==========================  =====================================
 run                    made by                             design                      result

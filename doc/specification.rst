@@ -962,13 +962,16 @@ tile bands, where the realigner, slot allocator and packer sit. Its heights
 are two in each interface strip, 5 um either side of the bus band at the
 strip's middle, three along the macro row and four in each tile band. Points
 on a tile, a macro, a placement guide, a blockage or the halo of a block are
-dropped.
+dropped. Release 1.2 kept 68 of the top's points. From release 1.3 the tile
+interface guides also hold the merge leaves' skid registers, which lost
+their hold multiplexers and so lie within two cells of the tile pins, and the
+corner keep-outs are deeper, so 59 remain.
 
 =====  ========================================  ======  ==========  ==============
 level  grid                                      groups  cell area   register reach
 =====  ========================================  ======  ==========  ==============
 tile   3 x 6 cells of 16.27 x 20.43 um, centres  18      0.96%       15 um
-top    10 columns by 15 heights, free points     68      1.09%       30 um
+top    10 columns by 15 heights, free points     59      0.97%       30 um
 =====  ========================================  ======  ==========  ==============
 
 The register reach is the largest distance allowed from any register to the
