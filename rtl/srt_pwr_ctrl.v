@@ -8,9 +8,11 @@ module srt_pwr_ctrl (
     input  wire pmu_sleep_req,
     output reg  pmu_sleep_ack,
 
+    input  wire input_ready,
     input  wire job_open,
     input  wire unit_empty,
     input  wire mbist_busy,
+    input  wire bist_start,
 
     output reg  iso_en,
     output reg  tile_rst_n,
@@ -55,14 +57,21 @@ module srt_pwr_ctrl (
     reg [4:0] count;
 
     wire count_done = (state == SETTLE) ? (count == SETTLE_CYCLES - 1) : (count == TILE_RESET_CYCLES - 1);
-    wire drained = ~job_open & unit_empty & ~mbist_busy;
+
+    // A beat or a test start taken at the edge that ends a cycle shows in
+    // job_open, unit_empty and mbist_busy only one cycle later. Draining
+    // therefore ends only in a cycle in which s_axis_tready is low and no
+    // start is requested, and the acknowledge waits for a test that starts
+    // during the isolation steps or the settle wait.
+    wire test_quiet = ~mbist_busy & ~bist_start;
+    wire drained = ~input_ready & ~job_open & unit_empty & test_quiet;
 
     always @(*) begin
         state_next = state;
         case (state)
             SETTLE:
                 if (count_done)
-                    state_next = sleep_req ? ASLEEP : WAKE;
+                    state_next = !sleep_req ? WAKE : test_quiet ? ASLEEP : STOP;
             WAKE:
                 if (count_done)
                     state_next = OPEN;
@@ -83,7 +92,8 @@ module srt_pwr_ctrl (
             RESET:
                 state_next = STOP;
             STOP:
-                state_next = ASLEEP;
+                if (test_quiet)
+                    state_next = ASLEEP;
             ASLEEP:
                 if (!sleep_req)
                     state_next = WAKE;

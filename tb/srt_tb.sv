@@ -248,6 +248,11 @@ module srt_tb;
 
   bit  reset_seen;
 
+  // Sleep requests at the edge of draining
+  bit  sleep_edge_checks;
+  bit  busy_previous;
+  bit  bist_start_watched;
+
   // A clear is in the unit from its acceptance until stat_busy reads low
   // two edges or more later. A partial record dropped meanwhile may be
   // cleared with the rest, so partial_either accepts both values.
@@ -574,6 +579,11 @@ module srt_tb;
                        stat_busy, stat_slots_used));
       if (bist_running_tb)
         fail("pmu_sleep_ack rose while the memory test runs");
+      if (sleep_edge_checks && busy_previous)
+        fail("pmu_sleep_ack rose with stat_busy high in the cycle before");
+      if (sleep_edge_checks && ready_mode == READY_ALWAYS && model.expected.size() != 0)
+        fail($sformatf("pmu_sleep_ack rose with %0d output beats still to leave",
+                       model.expected.size()));
       ack_drain_deadline = (check_drain_output && ready_mode == READY_ALWAYS) ? 16 : -1;
     end
     if (!pmu_sleep_ack && ack_previous && edges_since_release > 0) begin
@@ -634,12 +644,21 @@ module srt_tb;
 
     core_checks();
 
+    // Starts known to be accepted. One held over the end of a test begins
+    // the next test at that edge.
+    if (bist_start_watched && rst_n && bist_start && !bist_running_tb) begin
+      bist_running_tb     = 1'b1;
+      bist_running_edges  = 0;
+      bist_start_accepted = 1'b1;
+    end
+
     job_open_edges      = job_open_tb ? job_open_edges + 1 : 0;
     reset_low_edges     = rst_n ? 0 : reset_low_edges + 1;
     edges_since_release = rst_n ? edges_since_release + 1 : 0;
     req_high_edges      = pmu_sleep_req ? req_high_edges + 1 : 0;
     req_low_edges       = pmu_sleep_req ? 0 : req_low_edges + 1;
     ack_previous        = pmu_sleep_ack;
+    busy_previous       = stat_busy;
     done_previous       = bist_done;
     flags_previous[0]   = stat_err_partial;
     flags_previous[1]   = stat_err_count;
@@ -1085,6 +1104,255 @@ module srt_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // Sleep request at the edge of draining
+  //----------------------------------------------------------------------------
+
+  localparam int EDGE_JOB    = 0;
+  localparam int EDGE_CONFIG = 1;
+  localparam int EDGE_START  = 2;
+
+  localparam int EDGE_OFFSET_MAX  = 10;
+  localparam int RESET_OFFSET_MAX = 8;
+  localparam int MARCH_CYCLES     = 2560;
+  localparam int ACK_AFTER_TEST   = 16;
+  localparam int EDGE_DRAIN_LIMIT = 1000;
+
+  // Last offset after rst_n release at which a start may still be ignored
+  localparam int START_IGNORED_MAX = 3;
+
+  // Cycles watched after a start before rst_n cuts the test short. An idle
+  // unit acknowledges about 10 cycles after the request, and a full test in
+  // every step would not fit the run.
+  localparam int EDGE_WATCH = 64;
+
+  string sleep_edge_part;
+  int    sleep_edge_offset;
+  string sleep_edge_failed [$];
+  string edge_kind_names [3] = '{"job", "config", "start"};
+
+  function bit edge_part_on(string part);
+    return sleep_edge_part == "all" || sleep_edge_part == part;
+  endfunction
+
+  // A memory test that runs on after the acknowledge has fallen keeps
+  // s_axis_tready low, and rst_n then ends it.
+  task automatic edge_open(string label);
+    int waited;
+    waited = 0;
+    while (!s_axis_tready && waited < WAKE_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!s_axis_tready) begin
+      fail($sformatf("%s: s_axis_tready low %0d cycles after pmu_sleep_ack fell, a memory test still running",
+                     label, WAKE_LIMIT));
+      pulse_core_reset(RESET_CYCLES_MIN, 1'b0);
+      wait_ready(WAKE_LIMIT, label);
+    end
+  endtask
+
+  task automatic edge_wake(string label);
+    drop_request();
+    wait_ack(1'b0, WAKE_LIMIT, label);
+    edge_open(label);
+  endtask
+
+  // One short job through, then idle with the flags of the model. A unit
+  // that does not drain is reset, so that the next step starts clean.
+  task automatic edge_settle(string label);
+    send_job(stimulus.range(1, 3), stimulus.range(0, KEY_MODES - 1));
+    wait_output(EDGE_DRAIN_LIMIT);
+    if (!output_settled()) begin
+      pulse_core_reset(RESET_CYCLES_MIN, 1'b0);
+      wait_ready(WAKE_LIMIT, label);
+    end
+    wait_idle(label);
+  endtask
+
+  task automatic edge_watch();
+    int waited;
+    waited = 0;
+    while (!pmu_sleep_ack && waited < EDGE_WATCH) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Let the test end, or cut it short with rst_n and the request still high
+  task automatic edge_test_end(string label, bit full_test);
+    check_flags(label);
+    if (full_test) begin
+      wait_memory_test(label);
+      wait_ack(1'b1, ACK_AFTER_TEST, label);
+    end else begin
+      pulse_core_reset(RESET_CYCLES_MIN, 1'b0);
+      wait_ack(1'b1, SLEEP_AFTER_RESET_MAX - 1, label);
+    end
+  endtask
+
+  // Request at a random phase of one cycle, stimulus a quarter into the
+  // cycle offset cycles later
+  task automatic edge_step(int kind, int offset, bit full_test, bit one_beat = 1'b0);
+    input_beat_t beat;
+    string       label;
+    int          failures_before;
+    int          records;
+
+    failures_before = failures;
+    input_hold      = kind != EDGE_START;
+    if (kind == EDGE_JOB) begin
+      records = one_beat ? 0 : stimulus.range(1, 8);
+      label   = $sformatf("job of %0d records", records);
+      if (one_beat)
+        label = "one-beat job";
+      send_job(records, stimulus.range(0, KEY_MODES - 1), one_beat ? stimulus.range(0, 63) : 0);
+    end else if (kind == EDGE_CONFIG) begin
+      label = "tile count 8";
+      send_config(8);
+    end else begin
+      label = "memory test start";
+    end
+    label = $sformatf("%s at request + %0d", label, offset);
+    if (full_test)
+      label = {label, ", run to its end"};
+    $display("sleep_edge: %s", label);
+
+    @(posedge clk);
+    fork
+      raise_request();
+      begin
+        repeat (offset)
+          @(posedge clk);
+        #(period_ns / 4.0);
+        if (kind == EDGE_START) begin
+          bist_start = 1'b1;
+        end else begin
+          beat          = input_queue.pop_front();
+          s_axis_tdata  = beat.data;
+          s_axis_tkeep  = beat.keep;
+          s_axis_tlast  = beat.last;
+          s_axis_tuser  = beat.user;
+          s_axis_tvalid = 1'b1;
+          input_hold    = 1'b0;
+        end
+      end
+    join
+
+    if (kind == EDGE_START) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      bist_start = 1'b0;
+      wait_cycles(3);
+      if (bist_done)
+        fail($sformatf("%s: bist_done still high after an accepted start", label));
+      edge_watch();
+      edge_test_end(label, full_test);
+      edge_wake(label);
+    end else begin
+      sleep_and_wake(label, stimulus.range(1, 8));
+      edge_open(label);
+    end
+    edge_settle(label);
+
+    if (failures != failures_before)
+      sleep_edge_failed.push_back(label);
+  endtask
+
+  // bist_start held for a few hundred cycles over the end of one test, with
+  // the request rising among them
+  task automatic edge_held();
+    string label;
+    int    failures_before;
+    int    tests_before;
+    int    waited;
+
+    failures_before = failures;
+    label = "bist_start held over the end of a test";
+    $display("sleep_edge: %s", label);
+    bist_start_watched = 1'b1;
+    tests_before       = bist_tests_done;
+
+    @(posedge clk);
+    #(period_ns / 4.0);
+    bist_start = 1'b1;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    bist_start = 1'b0;
+
+    wait_cycles(MARCH_CYCLES - 200);
+    #(period_ns / 4.0);
+    bist_start = 1'b1;
+    wait_cycles(stimulus.range(50, 150));
+    raise_request();
+    waited = 0;
+    while (bist_tests_done == tests_before && waited < BIST_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(stimulus.range(100, 200));
+    #(period_ns / 4.0);
+    bist_start         = 1'b0;
+    bist_start_watched = 1'b0;
+
+    check_flags(label);
+    wait_memory_test(label);
+    wait_ack(1'b1, ACK_AFTER_TEST, label);
+    edge_wake(label);
+    edge_settle(label);
+    if (bist_tests_done != tests_before + 2)
+      fail($sformatf("%s: %0d tests ended, expected 2", label, bist_tests_done - tests_before));
+
+    if (failures != failures_before)
+      sleep_edge_failed.push_back(label);
+  endtask
+
+  // rst_n released with the request high and a start offset cycles later.
+  // Up to START_IGNORED_MAX the start may be ignored, so an acknowledge that
+  // rises after it is judged by s_axis_tready after the wake.
+  task automatic edge_reset_step(int offset, bit full_test);
+    string label;
+    int    failures_before;
+    bit    asleep_at_start;
+
+    failures_before = failures;
+    label = $sformatf("rst_n with the request high, start at release + %0d", offset);
+    if (full_test)
+      label = {label, ", run to its end"};
+    $display("sleep_edge: %s", label);
+
+    raise_request();
+    wait_cycles(stimulus.range(0, 12));
+    fork
+      pulse_core_reset(RESET_CYCLES_MIN, 1'b0);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        if (offset > 0) begin
+          repeat (offset)
+            @(posedge clk);
+          #(period_ns / 4.0);
+        end
+        bist_start_watched = offset > START_IGNORED_MAX;
+        bist_start         = 1'b1;
+        @(posedge clk);
+        asleep_at_start    = pmu_sleep_ack;
+        #(period_ns / 4.0);
+        bist_start         = 1'b0;
+        bist_start_watched = 1'b0;
+      end
+    join
+
+    edge_watch();
+    if (!pmu_sleep_ack || asleep_at_start)
+      edge_test_end(label, full_test);
+    edge_wake(label);
+    edge_settle(label);
+
+    if (failures != failures_before)
+      sleep_edge_failed.push_back(label);
+  endtask
+
+  //----------------------------------------------------------------------------
   // Runs
   //----------------------------------------------------------------------------
 
@@ -1465,6 +1733,53 @@ module srt_tb;
     wait_ack(1'b0, WAKE_LIMIT, "rst_n asleep");
     wait_idle("rst_n asleep");
     $display("sleep: %0d sleep cycles, %0d runs out", ack_rises, output_runs);
+  endtask
+
+  task automatic run_sleep_edge();
+    int full_start;
+    int full_reset;
+
+    sleep_edge_part   = "all";
+    sleep_edge_offset = -1;
+    void'($value$plusargs("part=%s", sleep_edge_part));
+    void'($value$plusargs("offset=%d", sleep_edge_offset));
+    full_start = stimulus.range(0, EDGE_OFFSET_MAX);
+    full_reset = stimulus.range(START_IGNORED_MAX + 1, RESET_OFFSET_MAX);
+
+    power_on_reset(1'b0);
+    sleep_edge_checks  = 1'b1;
+    check_drain_output = 1'b1;
+    wait_ready(WAKE_LIMIT, "sleep edge");
+    new_key_sets();
+
+    // beat, configuration beat and start at each offset from the request
+    for (int kind = EDGE_JOB; kind <= EDGE_START; kind++) begin
+      if (!edge_part_on(edge_kind_names[kind]))
+        continue;
+      bist_start_watched = kind == EDGE_START;
+      for (int offset = 0; offset <= EDGE_OFFSET_MAX; offset++) begin
+        if (sleep_edge_offset >= 0 && sleep_edge_offset != offset)
+          continue;
+        edge_step(kind, offset, kind == EDGE_START && offset == full_start);
+        if (kind == EDGE_JOB)
+          edge_step(kind, offset, 1'b0, 1'b1);
+      end
+      bist_start_watched = 1'b0;
+    end
+
+    if (edge_part_on("held"))
+      edge_held();
+
+    // rst_n with the request held
+    if (edge_part_on("reset"))
+      for (int offset = 0; offset <= RESET_OFFSET_MAX; offset++)
+        if (sleep_edge_offset < 0 || sleep_edge_offset == offset)
+          edge_reset_step(offset, offset == full_reset);
+
+    $display("sleep_edge: %0d sleep cycles, %0d memory tests, %0d runs out",
+             ack_rises, bist_tests_done, output_runs);
+    foreach (sleep_edge_failed[i])
+      $display("sleep_edge: failed at %s", sleep_edge_failed[i]);
   endtask
 
   task automatic run_bist();
@@ -1990,6 +2305,9 @@ module srt_tb;
     gap_window_done    = 1'b0;
     output_gaps        = 0;
     reset_seen         = 1'b0;
+    sleep_edge_checks  = 1'b0;
+    busy_previous      = 1'b0;
+    bist_start_watched = 1'b0;
     reset_low_edges    = 0;
     edges_since_release = 0;
     req_high_edges     = 0;
@@ -2037,7 +2355,11 @@ module srt_tb;
       "config":       run_config();
       "backpressure": run_backpressure();
       "resets":       run_resets();
-      "sleep":        run_sleep();
+      "sleep":        begin
+                        run_sleep();
+                        run_sleep_edge();
+                      end
+      "sleep_edge":   run_sleep_edge();
       "bist":         run_bist();
       "random":       run_random();
       "clear":        run_clear();
