@@ -113,10 +113,18 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # beside the column, where every read wire comes down the pin wall, and
 # global routing ran one track short there. A keep-out under each such corner
 # moves them off it. It is laid before the taps, so that rows end around it.
+# It reaches into the mouth too, below the column's own rows, since the gcells
+# at the corner lie half under the macro, and the wires of cells packed just
+# below them overflowed there.
 dict for {lane box} $column_boxes {
     lassign $box left bottom right
+    set keepout_bottom [expr {$bottom - $mouth_keepout_y}]
+    set column_rows_bottom [snap_down [expr {$bottom - $macro_row_halo_y}] $row_h]
     foreach {x1 x2} [list [expr {$left - $mouth_keepout_x}] $left $right [expr {$right + $mouth_keepout_x}]] {
-        create_blockage -region [list $x1 [expr {$bottom - $mouth_keepout_y}] $x2 $bottom]
+        create_blockage -region [list $x1 $keepout_bottom $x2 $bottom]
+    }
+    foreach {x1 x2} [list $left [expr {$left + $mouth_keepout_inner}] [expr {$right - $mouth_keepout_inner}] $right] {
+        create_blockage -region [list $x1 $keepout_bottom $x2 $column_rows_bottom]
     }
 }
 

@@ -83,8 +83,10 @@ set macro_row_halo      1.08
 # Above and below the macro row the rows stop further off, which leaves free
 # tracks along the macros' edges for the data leaving the lane columns
 set macro_row_halo_y    2.16
-# Placement keep-out under each macro corner at a lane column's south mouth
+# Placement keep-out under each macro corner at a lane column's south mouth,
+# reaching this far outside the column and this far into it
 set mouth_keepout_x     4.0
+set mouth_keepout_inner 2.16
 set mouth_keepout_y     4.32
 set tile_row_halo       0.54
 set tap_distance        25.0
@@ -254,8 +256,10 @@ set route_seed          1
 # level that crosses the macro row, where it carries the lanes' read and write
 # data to and from the west end with no pins, so less is held back there. At
 # the platform's 0.25 below M6 single gcells stayed one track over where the
-# macros' pin walls and the tiles' corners cut them in part.
-set route_adjustment    {M2-M5 0.15 M6 0.10 M7 0.25}
+# macros' pin walls and the tiles' corners cut them in part. M7 has no pins
+# either, and the vertical gcells at the lanes' south mouths and beside the
+# west tiles' corners ran one track short, so M7 holds back what M2 to M5 do.
+set route_adjustment    {M2-M5 0.15 M6 0.10 M7 0.15}
 set route_rounds        150
 set route_setup_margin  0
 # Percent of each slew and capacitance limit kept in hand by design repair on
