@@ -136,9 +136,9 @@ step  event                                         by      time
 1     pmu_sleep_req rises                           chip    any time, asynchronous to clk
 2     s_axis_tready falls                           unit    after the last beat of the open job, or within 6 cycles when no job is open
 3     runs drain on m_axis                          unit    as m_axis_tready allows
-4     clamps set, then tile reset asserted, then    unit    one clk cycle apart, once the unit is drained
+4     clamps set, then tile reset asserted, then    unit    one clk cycle apart, once the unit is drained, s_axis_tready is 0 and no memory test runs or is requested
       tile clocks stopped
-5     pmu_sleep_ack rises                           unit    within 16 cycles of stat_busy falling, or of the end of a running memory test
+5     pmu_sleep_ack rises                           unit    within 16 cycles of stat_busy falling, of bist_start falling or of the end of the last memory test, whichever is latest
 6     VDD_SORT switched off                         chip    only while pmu_sleep_req and pmu_sleep_ack are both 1
 7     VDD_SORT on again and stable                  chip    before step 8, and the unit needs no minimum off time
 8     pmu_sleep_req falls                           chip    not before step 5
@@ -152,8 +152,12 @@ The sequence and its states are given in the Mersin-SRT specification,
 sections 12.2 and 12.3, and the response at the ports in the Mersin-SRT
 interface, section 6. A request is never withdrawn before its acknowledge. A
 request that rises again before the acknowledge has fallen is served once the
-wake sequence has ended. The memory test can run while the unit is asleep,
-and pmu_sleep_ack then stays 1.
+wake sequence has ended. Every job whose first beat is taken before
+s_axis_tready falls leaves on m_axis before pmu_sleep_ack rises. A memory test
+started before pmu_sleep_ack rises holds it until the test has ended, and with
+bist_start held at 1 the acknowledge waits until bist_start falls and the last
+test has ended. A test started while the unit is asleep runs with
+pmu_sleep_ack at 1.
 
 3.2 Power-on and core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,12 +167,14 @@ clamps set, the tile reset asserted and the acknowledge low. After a settle
 wait of 4 cycles it looks at the request. With the request at 0 it runs the wake
 sequence, so VDD_SORT must then already be on and stable. With the request at
 1 it goes to sleep and raises pmu_sleep_ack within 12 cycles of the end of the
-reset. A chip that brings VDD_SORT up after VDD therefore holds the request at
-1 through the core reset and drops it once VDD_SORT is stable.
+reset when no memory test is started in that time, and otherwise once the
+test has ended and bist_start is 0. A chip that brings VDD_SORT up after VDD
+therefore holds the request at 1 through the core reset and drops it once
+VDD_SORT is stable.
 
-During a core reset and for up to 12 cycles after it, pmu_sleep_ack is 0 even
-when the unit is asleep. The chip keeps VDD_SORT off and the request high
-until the acknowledge returns.
+During a core reset and until the acknowledge returns after it,
+pmu_sleep_ack is 0 even when the unit is asleep. The chip keeps VDD_SORT off
+and the request high until then.
 
 4. Resets
 ---------
@@ -327,10 +333,12 @@ bist_fail      out  a read mismatched, valid while bist_done is 1
 stat_err_bist  out  a start was refused because the unit was busy (sticky until rst_n or a status clear)
 =============  ===  ==================================================================
 
-A start is accepted when no job is open, no slot is in use, the merge path is
-empty, no test runs and no beat is taken on s_axis in the same cycle. The tiles
-may be on or off. s_axis_tready is 0 from the next cycle until the test ends,
-bist_done falls within 2 clk cycles and rises again within 3,000 clk cycles.
+A start in cycle c is accepted when no test runs and the unit is idle (no job
+open, no beat in flight, no slot in use, the merge path and the packer empty)
+in cycles c to c+2, which stat_busy shows as 0 in cycles c+1 to c+3. A beat
+taken in cycle c or c+1 refuses it. The tiles may be on or off. s_axis_tready
+is 0 from cycle c+2 until the test ends, bist_done falls within 3 clk cycles
+and rises again within 3,000 clk cycles.
 The test itself takes about 2,600 cycles (Mersin-SRT specification, section
 14), and it overwrites every slot of the run buffer. The testbench's bist run
 passes on the RTL and in every gate-level run of the synthesized and the final

@@ -34,7 +34,7 @@ records.
 state             width  reset  kind      content
 ================  =====  =====  ========  =====================================================
 tile count        4      8      register  tiles used by each run, set by a legal configuration beat
-stat_busy         1      0      live      a job is open, a beat is in flight, a slot is in use or a record is in the merge path
+stat_busy         1      0      live      a job is open, a beat is in flight, a slot is in use, or a record is in the merge path or the packer, up to the last output beat
 stat_err_partial  1      0      sticky    left-over bytes were dropped at a job end
 stat_err_count    1      0      sticky    a configuration beat with an illegal count was ignored
 stat_err_bist     1      0      sticky    a memory test start was refused
@@ -52,9 +52,9 @@ status clear (section 3). The timing of the status outputs is listed below.
 ================  ==============================================================================
 output            timing
 ================  ==============================================================================
-stat_err_partial  rises within 8 clk cycles of the beat that ends the job
+stat_err_partial  rises within 8 clk cycles of the beat that ends the job, later while records ahead of it wait for a tile (section 3)
 stat_err_bist     rises within 8 clk cycles of the refused start
-stat_err_count    rises before the first output beat of the next run, and within 32 clk cycles of the beat when m_axis_tready is 1
+stat_err_count    rises before the first output beat of the next run, and within 32 clk cycles of the beat unless records or run closes ahead of it wait for a tile (section 3)
 stat_err_wait     rises within 8 clk cycles of the cycle in which the write waited
 stat_busy         rises in the second clk cycle after any beat is taken, configuration beats included, falls within 4 clk cycles of its last condition clearing
 stat_slots_used   follows the writes and reads of the run buffer within 4 clk cycles
@@ -108,15 +108,21 @@ s_axis_tready is 0 in the cases below and 1 otherwise:
 * during rst_n and until the wake sequence after it has ended (section 8)
 * after a sleep request, from the end of the open job until pmu_sleep_ack has
   fallen (section 6)
-* while the memory test runs (section 7)
-* while the tiles, the dealer and the write stage are full, which only output
-  back-pressure can cause
+* while the memory test runs, and for one or two cycles after a start that a
+  beat refuses (section 7)
+* while the tiles, the dealer and the write stage are full
 * for one cycle for each payload write that waits for a free slot
 
-Outside these cases, s_axis_tready can also be 0 for a few cycles after a job
-end or a configuration beat while the run is closed. Within a job and with
-m_axis_tready at 1, it stays 1. A full-rate stream of one beat a cycle is then
-taken without a stall.
+Each tile holds two runs, one filling and one unloading, and a run cannot
+leave before it closes. The tiles, the dealer and the write stage fill under
+output back-pressure, at a tile count n below 8, whose tiles take at most n/11
+records a cycle, and when a run reaches the tiles while they still hold the
+two runs before it. In the last case they stay full until the older of those
+runs has left, up to the 325 cycles in which a run of 208 records leaves. With
+m_axis_tready at 1 the last case follows a run of fewer than 26n records. At a
+tile count of 8, with m_axis_tready at 1 and runs of 208 records,
+s_axis_tready stays 1 within and between jobs, and a full-rate stream of one
+beat a cycle is taken without a stall.
 
 4. Output stream
 ----------------
@@ -172,7 +178,9 @@ from the first output beat of a stream to its last.
 
 Release 1.3 clocks most of the top's data registers through clock gates and
 writes the packer's record queue once a record instead of shifting it. Ports,
-port budgets, cycle timing and output order are unchanged, and the
+port budgets and output order are unchanged, and cycle timing differs only in
+the sleep handshake, where pmu_sleep_ack rises only once every job and memory
+test started before it has ended and bist_start is 0 (sections 6.2 and 9). The
 locked testbench of release 1.2 passes every run unchanged.
 
 5. Bus
@@ -198,9 +206,11 @@ keep to the rules below.
 * The request is not withdrawn before pmu_sleep_ack has risen.
 * VDD_SORT is switched off only while pmu_sleep_req and pmu_sleep_ack are
   both 1, and it is stable again before pmu_sleep_req falls.
-* During a core reset and for up to 12 clk cycles after it, pmu_sleep_ack is
-  0 even when the unit is asleep. The chip's power controller then keeps
-  VDD_SORT off and the request high until the acknowledge returns.
+* During a core reset and for up to 12 clk cycles after it, longer while a
+  memory test started in that time runs or bist_start is held at 1 (section
+  8), pmu_sleep_ack is 0 even when the unit is asleep. The chip's power
+  controller then keeps VDD_SORT off and the request high until the
+  acknowledge returns.
 
 6.2 Sequence at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,34 +223,37 @@ event                                    response at the ports
 request rises, no job open               s_axis_tready is 0 from at most 6 clk cycles later
 request rises, job open                  beats of the open job are taken up to its last beat, then s_axis_tready is 0
 input stopped                            runs drain on m_axis as usual
-unit drained                             pmu_sleep_ack rises within 16 clk cycles of stat_busy falling, or of the end of a running memory test
+unit drained                             pmu_sleep_ack rises within 16 clk cycles of stat_busy falling, of bist_start falling or of the end of the last memory test, whichever is latest
 request falls                            pmu_sleep_ack falls at least 16 and at most 32 clk cycles later
 acknowledge falls                        s_axis_tready may rise from the next cycle
 =======================================  ==================================================================
 
-A job whose first beat is taken before s_axis_tready falls is completed. The
-last beats of the last run may still wait on m_axis when pmu_sleep_ack rises.
-They are delivered as usual, and their order against the acknowledge is free.
-A request that rises again before the acknowledge has fallen is served once
-the wake sequence has ended.
+A job whose first beat is taken before s_axis_tready falls is completed, and
+a configuration beat taken before it falls takes effect. pmu_sleep_ack rises
+only after the last output beat has been taken. A request that rises again
+before the acknowledge has fallen is served once the wake sequence has ended.
 
 7. Memory test
 --------------
 
 bist_start is sampled on each clk edge, and each cycle with bist_start = 1 is
-a request. A request is accepted when no job is open, no slot is in use, the
-merge path is empty, no test is running and no beat is transferred on s_axis
-in the same cycle. The tiles may be on or off.
+a request. A request in cycle c is accepted when no test is running and the
+unit is idle (no job open, no beat in flight, no slot in use, the merge path
+and the packer empty) in cycles c to c+2, which stat_busy shows as 0 in cycles
+c+1 to c+3. stat_busy may still read 1 in cycle c itself. A beat taken in
+cycle c or c+1 refuses the request. The tiles may be on or off.
 
-After an accepted start, s_axis_tready is 0 from the next cycle until the test
-ends, and bist_done is 0 from at most 2 clk cycles after the start. bist_done
-rises within 3,000 clk cycles of the start. bist_fail is valid while bist_done
-is 1 and is 1 if any read mismatched. bist_done stays 1 until the next
-accepted start.
+After an accepted start, s_axis_tready is 0 from cycle c+2 until the test
+ends, and bist_done is 0 from cycle c+3. bist_done rises within 3,000 clk
+cycles of the start. bist_fail is valid while bist_done is 1 and is 1 if any
+read mismatched. bist_done stays 1 until the next accepted start.
 
 A request while the unit is busy is refused and sets stat_err_bist, and the
-traffic is not affected. A request while a test runs is ignored without a
-flag. A request held at 1 starts a new test as soon as the previous one ends.
+traffic is not affected. A request that a beat in cycle c or c+1 refuses also
+sets stat_err_bist. It holds s_axis_tready at 0 in cycle c+2, and also in
+cycle c+3 when the beat came in cycle c+1. A request while a test runs is
+ignored without a flag. A request held at 1 starts a new test as soon as
+the previous one ends.
 The test overwrites all slots of the run buffer, which holds no record while
 it runs.
 
@@ -266,7 +279,9 @@ below.
      - bist_start is ignored for up to 3 clk cycles, and the tile count is 8.
        With the request at 0, s_axis_tready stays 0 for at least 20 clk cycles
        and rises within 40 when no memory test is started. With the request at
-       1, pmu_sleep_ack rises within 12 clk cycles.
+       1, pmu_sleep_ack rises within 12 clk cycles when no memory test is
+       started in that time, and otherwise once the test has ended and
+       bist_start is 0.
    * - fab_rst_n
      - From the first fab_clk edge after fab_rst_n falls, fab_out_valid is 0
        and fab_in is ignored. The core is not affected.
@@ -289,33 +304,33 @@ end is free.
 
 Where two requests meet on one resource, the outcome is as listed below.
 
-=======================================  ==========================================================================
-case                                     outcome
-=======================================  ==========================================================================
-read and write on one bank               The read wins and the write goes to the other bank. A write waits only when the bank it may use has no free slot. The wait stalls s_axis for that cycle and sets stat_err_wait. No record is lost or reordered. Random keys cause no wait, but a key order that reads one bank for a whole run while input goes on can fill the other bank.
-equal keys on one tile                   The new key leaves after the equal keys already stored (section 4.3).
-equal keys on different tiles            The record of the lower tile leaves first (section 4.3).
-equal keys in different runs             Each run leaves as a separate packet, in arrival order.
-configuration beat, open run             The run closes first and leaves with the old count. A legal count applies from the next run, whose first record goes to tile 0.
-configuration beat inside a job          The job ends at the beat. Bytes of an incomplete record are dropped and set stat_err_partial. The next beat starts a new job.
-configuration beat without a record      No packet is sent. A legal count still applies.
-two configuration beats in a row         The second closes no run. The last legal count applies.
-status clear, error in the same cycle    The flag stays 1. The error is kept and the other flags are cleared.
-status clear, error of an earlier beat   The flag is cleared, since every earlier beat raises its errors before the clear is decoded.
-status clear, error of a later beat      A drop or a wait raised before the clear is decoded is cleared. An illegal count behind the clear always sets stat_err_count.
-status clear, illegal count next to it   They never meet in one cycle. An illegal count directly ahead is cleared, one directly behind is kept.
-sleep request, open job                  The job is completed, then the input stops, the runs drain and pmu_sleep_ack rises.
-sleep request, no job open               The input stops as given in section 6.2. A job whose first beat is taken before that is completed.
-sleep request, configuration beat        A configuration beat taken before the input stops takes effect. One offered later waits until the unit is awake again.
-sleep request, memory test               A start on an idle unit is accepted in any power state. pmu_sleep_ack waits for the test to end.
-sleep request, output back-pressure      The drain waits for m_axis. pmu_sleep_ack rises only once all records have been read from the run buffer.
-memory test start, traffic               The start is refused and flagged unless the unit is idle. Traffic is not affected.
-memory test start, beat in that cycle    The start is refused and flagged, since the beat may carry a record.
-traffic, running memory test             s_axis_tready is 0 until the test ends. Beats wait at the source and none is lost.
-memory test start, unit asleep           The test runs with the tiles off, and pmu_sleep_ack stays 1. If the request falls meanwhile, s_axis_tready waits for both the wake sequence and the test.
-output back-pressure                     The input continues until the run buffer or the tiles are full, then s_axis_tready is 0. No record is lost and the order is kept. Output resumes when m_axis_tready returns.
-rst_n, bus traffic                       The bus is not affected.
-fab_rst_n, stream traffic                The streams, the power handshake and the memory test are not affected.
-rst_n, sleep handshake                   The controller is isolated in reset. After its settle wait it goes to sleep and raises pmu_sleep_ack if the request is 1, and runs the wake sequence otherwise.
-rst_n, memory test                       The test is abandoned, and bist_done is 0 after the reset.
-=======================================  ==========================================================================
+=================================================  ==========================================================================
+case                                               outcome
+=================================================  ==========================================================================
+read and write on one bank                         The read wins and the write goes to the other bank. A write waits only when the bank it may use has no free slot. The wait stalls s_axis for that cycle and sets stat_err_wait. No record is lost or reordered. Random keys cause no wait, but a key order that reads one bank for a whole run while input goes on can fill the other bank.
+equal keys on one tile                             The new key leaves after the equal keys already stored (section 4.3).
+equal keys on different tiles                      The record of the lower tile leaves first (section 4.3).
+equal keys in different runs                       Each run leaves as a separate packet, in arrival order.
+configuration beat, open run                       The run closes first and leaves with the old count. A legal count applies from the next run, whose first record goes to tile 0.
+configuration beat inside a job                    The job ends at the beat. Bytes of an incomplete record are dropped and set stat_err_partial. The next beat starts a new job.
+configuration beat without a record                No packet is sent. A legal count still applies.
+two configuration beats in a row                   The second closes no run. The last legal count applies.
+status clear, error in the same cycle              The flag stays 1. The error is kept and the other flags are cleared.
+status clear, error of an earlier beat             The flag is cleared, since every earlier beat raises its errors before the clear is decoded.
+status clear, error of a later beat                A drop or a wait raised before the clear is decoded is cleared. An illegal count behind the clear always sets stat_err_count.
+status clear, illegal count next to it             They never meet in one cycle. An illegal count directly ahead is cleared, one directly behind is kept.
+sleep request, open job                            The job is completed, then the input stops, the runs drain and pmu_sleep_ack rises.
+sleep request, no job open                         The input stops as given in section 6.2. A job whose first beat is taken before that is completed.
+sleep request, configuration beat                  A configuration beat taken before the input stops takes effect. One offered later waits until the unit is awake again.
+sleep request, memory test                         A start on an idle unit is accepted in any power state. A test started before pmu_sleep_ack rises holds it until the test has ended. With bist_start held at 1, pmu_sleep_ack waits until it falls and the last test has ended.
+sleep request, output back-pressure                The drain waits for m_axis. pmu_sleep_ack rises only after the last output beat has been taken.
+memory test start, traffic                         The start is refused and flagged unless the unit is idle. Traffic is not affected.
+memory test start, beat in that cycle or the next  The start is refused and flagged, since the beat may carry a record. s_axis_tready is 0 for one or two cycles (section 7).
+traffic, running memory test                       s_axis_tready is 0 until the test ends. Beats wait at the source and none is lost.
+memory test start, unit asleep                     The test runs with the tiles off, and pmu_sleep_ack stays 1. If the request falls meanwhile, s_axis_tready waits for both the wake sequence and the test.
+output back-pressure                               The input continues until the run buffer or the tiles are full, then s_axis_tready is 0. No record is lost and the order is kept. Output resumes when m_axis_tready returns.
+rst_n, bus traffic                                 The bus is not affected.
+fab_rst_n, stream traffic                          The streams, the power handshake and the memory test are not affected.
+rst_n, sleep handshake                             The controller is isolated in reset. After its settle wait it runs the wake sequence if the request is 0. If the request is 1 it goes to sleep and raises pmu_sleep_ack once no memory test runs and bist_start is 0.
+rst_n, memory test                                 The test is abandoned, and bist_done is 0 after the reset.
+=================================================  ==========================================================================

@@ -603,36 +603,45 @@ chip's power controller is a four-phase request and acknowledge.
 =========  ======  ==========  ===========  ===  ==================  ==================================
 state      clamps  tile reset  tile clocks  ack  input               left when
 =========  ======  ==========  ===========  ===  ==================  ==================================
-isolated   set     asserted    stopped      0    held off            4 cycles after the reset ends
+isolated   set     asserted    stopped      0    held off            4 cycles after the reset ends, for asleep once no test runs or is requested
 waking     set     asserted    running      1    held off            16 cycles have passed
 awake      open    released    running      0    accepted            the request is seen
-draining   open    released    running      0    up to the job end   the unit is idle and no test runs
+draining   open    released    running      0    up to the job end   s_axis_tready is 0, no job is open, the unit is idle and no test runs or is requested
 asleep     set     asserted    stopped      1    held off            the request falls
 =========  ======  ==========  ===========  ===  ==================  ==================================
 
-The isolated state is left for asleep when the synchronized request is 1 and
-for waking otherwise. Waking entered from a reset keeps the acknowledge low.
-At the end of waking the controller releases isolation, then the tile reset,
-drops the acknowledge and enters awake. At the end of draining it sets
-isolation, asserts the tile reset, stops the tile clocks and enters asleep.
+The isolated state is left for waking when the synchronized request is 0.
+When it is 1, the controller enters asleep once no test runs or is requested
+(bist_start at 0), and stays isolated until then. Waking entered from a reset
+keeps the acknowledge low. At the end of waking the controller releases
+isolation, then the tile reset, drops the acknowledge and enters awake. At
+the end of draining it sets isolation, asserts the tile reset and stops the
+tile clocks, one step a cycle, and enters asleep once no test runs or is
+requested.
 
 12.3 Sleep and wake
 ~~~~~~~~~~~~~~~~~~~
 
 On a request the top keeps accepting input up to the last beat of the open
 job, or stops at once if no job is open. It then holds s_axis_tready low and
-drains all runs, until no slot is in use, the merge path is empty and the
-tiles are empty. A memory test that is running is allowed to end. The
-controller then sets isolation, asserts the tile reset, stops the tile clocks
-and raises pmu_sleep_ack. The chip's power controller then switches VDD_SORT
-off.
+drains all runs, until no job is open, no beat is in flight, no slot is in
+use, the merge path and the packer are empty and the tiles are empty. A job
+whose first beat is taken in the last cycles before s_axis_tready falls is
+taken to its last beat, and its runs leave on m_axis before draining ends. The
+same holds for a configuration beat or a one-beat job. A memory test that
+runs or is requested is allowed to end, and with bist_start held at 1 draining
+waits until bist_start falls and the last test has ended. The controller then
+sets isolation, asserts the tile reset, stops the tile clocks and raises
+pmu_sleep_ack. A test start accepted during those three steps holds the
+acknowledge until that test has ended. The chip's power controller then
+switches VDD_SORT off.
 
 To wake, the chip's power controller restores VDD_SORT and waits until it is
 stable before it drops the request. The top then runs the tile clocks with the
 tile reset asserted for 16 cycles. It releases isolation, then the tile reset,
 and drops pmu_sleep_ack. Only then may s_axis_tready rise. A request is not
 withdrawn before its acknowledge, and a sequence once started is completed.
-The memory test can run while the unit is asleep.
+A test started while the unit is asleep runs with pmu_sleep_ack at 1.
 
 12.4 Reset state and settle wait
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,9 +649,12 @@ The memory test can run while the unit is asleep.
 The reset state of the controller is the isolated state, with pmu_sleep_ack
 low. A core reset therefore cannot open the clamps of unpowered tiles. After
 the internal reset ends, the controller stays isolated for a settle wait of 4
-clk cycles. It then goes to the asleep state if the synchronized request is 1,
-and otherwise runs the wake sequence, which clocks the tiles under reset and
-clears any rows left from before the reset.
+clk cycles. With the synchronized request at 0 it then runs the wake sequence,
+which clocks the tiles under reset and clears any rows left from before the
+reset. With the request at 1 it goes to the asleep state and raises
+pmu_sleep_ack at the end of the wait when no test runs and bist_start is 0.
+Otherwise it waits, with the tiles isolated, in reset and stopped, until the
+test has ended and bist_start is 0, and then raises pmu_sleep_ack.
 
 The wait lets the live request pass the whole synchronizer before the
 controller decides. The synchronizer needs two clk edges to show the level of
@@ -653,9 +665,12 @@ edge to resolve, and the controller registers its decision on the fourth.
 ~~~~~~~~~~~~~~~~
 
 The clock of each tile is gated in the top. The enable of tile t is set when
-the controller runs the tile clocks and either t is below the current tile
-count or tile t still holds a key or an unfinished row. The top tracks the
-second condition from the transfers on the tile's ports.
+the controller runs the tile clocks and either the tile reset is asserted, t
+is below the current tile count, or tile t still holds a key or an unfinished
+row or has a transfer waiting for it at the dealer. The top tracks the last
+condition from the transfers on the tile's ports. The reset term lets the
+wake sequence clear every tile, including an unpowered one at or above the
+tile count.
 
 13. Scan
 --------
@@ -730,11 +745,13 @@ element  order       operations
 
 Ten operations a word on 256 words take 2,560 cycles, and the test takes about
 2,600 cycles with its pipeline. It starts only when the unit is idle (no job
-open, no slot in use, the merge path empty), with the tiles on or off. The
-input is stalled while it runs. A start while the unit is busy is ignored and
-sets stat_err_bist, because the test overwrites all slots. A start while a
-test runs is ignored without a flag. A sleep request during a test waits for
-the test to end.
+open, no beat in flight, no slot in use, the merge path and the packer empty)
+in the cycle of the start and the two after it, with the tiles on or off
+(Mersin-SRT interface, section 7). The input is stalled while it runs. A
+start while the unit is busy is ignored and sets stat_err_bist, because the
+test overwrites all slots. A start while a test runs is ignored without a
+flag. pmu_sleep_ack waits for a test that runs or is requested before it
+rises (section 12.3).
 
 The kit's simulation model of the macro ORs writes into the stored word. The
 project simulates the macro with a behavioural model in which a write replaces
@@ -1000,7 +1017,7 @@ come from registers.
 ===============  ======================  =================  ===========  ==================================================
 gate             placed                  count              test enable  enable
 ===============  ======================  =================  ===========  ==================================================
-tile clock gate  top, beside the tile    8                  scan_en      tile clocks on, and tile below the count or in use
+tile clock gate  top, beside the tile    8                  scan_en      tile clocks on, and tile reset asserted, tile below the count or in use
 cell clock gate  tile, beside the cell   2 x CELLS_PER_ROW  scan_en      the cell loads (insertion, unload shift or reset)
 ===============  ======================  =================  ===========  ==================================================
 
@@ -1125,7 +1142,7 @@ partial       jobs of 120, 150 and 164 bytes each followed by a normal job, a co
 config        counts 8, 4, 8 after a job end and in mid-stream, counts 0 and 9, a configuration beat as the first beat after reset and after a finished job
 backpressure  m_axis_tready low for 2,000 cycles and in random patterns, peak of stat_slots_used, a bank overflow in which writes wait
 resets        each reset alone in mid-traffic at its minimum length, an access in the first cycle after it ends, both resets together, random start states, rst_n in each cycle of a request crossing its synchronizer
-sleep         sleep requests in mid-record, in mid-run, on the last beat of a job and beside a configuration beat, rst_n at minimum length while asleep and in each step of sleep and wake, a request during a memory test
+sleep         sleep requests in mid-record, in mid-run, on the last beat of a job and beside a configuration beat, rst_n at minimum length while asleep and in each step of sleep and wake, a request during a memory test, then the edge of draining: the first beat of a job, a one-beat job, a configuration beat and a memory test start 0 to 10 cycles after a request at a random phase, bist_start held over the request, and a start 0 to 8 cycles after rst_n ends with the request at 1, where pmu_sleep_ack must follow stat_busy at 0 and the last output beat and never rise while a test runs
 bist          a test on an idle unit that passes, a start in mid-job that is refused and flagged, a planted stuck bit that fails, a test while asleep
 clear         status clear alone with all four flags set, each flag set one cycle before, in and one cycle after the clear cycle, counts 0 and 9 to 14 next to a clear and with a count error in flight, a clear sent as soon as stat_busy falls, random configuration beats, clears among jobs with output stalls, a clear in the first cycle after each reset
 ============  ================================================================================
@@ -1321,8 +1338,7 @@ stat_err_partial  raised when the beat leaves the realigner, at least two cycles
 stat_err_count    set pulse at least two cycles before the decode, since the dealer takes no
                   token in the two cycles after a configuration beat
 stat_err_bist     a start up to the cycle in which the clear is taken is refused by cycle
-                  A+2, also when it was first accepted and then refused because the beat
-                  arrived
+                  A+2, also one in cycle A-1 or A that the clear beat itself refuses
 stat_err_wait     a record ahead of the clear waits at least three cycles before the decode
 ================  ==========================================================================
 
