@@ -104,4 +104,14 @@ tile   25e0dc6  make signoff, whole, PASS         srt_tile                    +1
 tile   25e0dc6  make signoff, whole, PASS         srt_tile_900                +22.8     0       +13.7    0         0    3,665.5 um2 cells    Power recovery
 top    25e0dc6  make signoff, whole, PASS         mersin_srt                  +124.8    0       +16.9    0         0    11,836.2 um2 cells   Power recovery
 top    25e0dc6  make signoff, whole, PASS         mersin_srt_900              +69.7     0       +16.9    0         0    11,836.2 um2 cells   Power recovery
+top    8a2c73b  global route, stopped             top-route (trial 1)         +22.8     0       +4.7     1         .    12,029 um2 cells     Sleep acknowledge at the edge of draining
+top    8a2c73b  global route, stopped             top-route (trial 2)         .         .       .        1         .    .                    Sleep acknowledge at the edge of draining
+top    8a2c73b  global route, stopped             top-route (trial 3)         .         .       .        3         .    .                    Sleep acknowledge at the edge of draining
+top    8a2c73b  global route, stopped             top-route (trial 4)         .         .       .        1         .    .                    Sleep acknowledge at the edge of draining
+top    8a2c73b  global route, stopped             top-route (trial 5)         .         .       .        4         .    .                    Sleep acknowledge at the edge of draining
+top    8a2c73b  routed (trial 6)                  top-route (trial 6)         +24.5     0       +10.1    0         0    11,620 um2 cells     Sleep acknowledge at the edge of draining
+tile   0ea3319  make signoff, whole, PASS         srt_tile                    +161.8    0       +13.7    0         0    3,665.5 um2 cells    Sleep acknowledge at the edge of draining
+tile   0ea3319  make signoff, whole, PASS         srt_tile_900                +22.8     0       +13.7    0         0    3,665.5 um2 cells    Sleep acknowledge at the edge of draining
+top    0ea3319  make signoff, whole, PASS         mersin_srt                  +111.0    0       +18.0    0         0    11,777.0 um2 cells   Sleep acknowledge at the edge of draining
+top    0ea3319  make signoff, whole, PASS         mersin_srt_900              +43.9     0       +18.0    0         0    11,777.0 um2 cells   Sleep acknowledge at the edge of draining
 =====  =======  ================================  ==========================  ========  ======  =======  ========  ===  ===================  ======================================

@@ -1,34 +1,34 @@
 name,figure,value
 mersin_srt,bench_records_per_kcycle,640
-mersin_srt,cell_area_um2,11836.2
+mersin_srt,cell_area_um2,11777
 mersin_srt,core_area_um2,122138
 mersin_srt,die_area_um2,123341
 mersin_srt,excepted_endpoints,30
 mersin_srt,exceptions,6
-mersin_srt,hold_slack_ns,0.016872
+mersin_srt,hold_slack_ns,0.018047
 mersin_srt,max_delays_ns,2.25
 mersin_srt,period_ns,1.25
-mersin_srt,power_mw,129.447
-mersin_srt,setup_slack_ns,0.124768
-mersin_srt,synth_cells,54654
+mersin_srt,power_mw,128.912
+mersin_srt,setup_slack_ns,0.110963
+mersin_srt,synth_cells,54223
 mersin_srt,timed_endpoints,108200
-mersin_srt,top_cell_power_mw,35.1736
-mersin_srt,wire_length_um,971568
+mersin_srt,top_cell_power_mw,34.6305
+mersin_srt,wire_length_um,970447
 mersin_srt_900,bench_records_per_kcycle,640
-mersin_srt_900,cell_area_um2,11836.2
+mersin_srt_900,cell_area_um2,11777
 mersin_srt_900,core_area_um2,122138
 mersin_srt_900,die_area_um2,123341
 mersin_srt_900,excepted_endpoints,30
 mersin_srt_900,exceptions,6
-mersin_srt_900,hold_slack_ns,0.016872
+mersin_srt_900,hold_slack_ns,0.018047
 mersin_srt_900,max_delays_ns,2.111
 mersin_srt_900,period_ns,1.111
-mersin_srt_900,power_mw,144.938
-mersin_srt_900,setup_slack_ns,0.069653
-mersin_srt_900,synth_cells,54654
+mersin_srt_900,power_mw,144.348
+mersin_srt_900,setup_slack_ns,0.043945
+mersin_srt_900,synth_cells,54223
 mersin_srt_900,timed_endpoints,108200
-mersin_srt_900,top_cell_power_mw,39.0233
-mersin_srt_900,wire_length_um,971568
+mersin_srt_900,top_cell_power_mw,38.424
+mersin_srt_900,wire_length_um,970447
 mersin_srt_eco,bench_records_per_kcycle,640
 mersin_srt_eco,cell_area_um2,12219.7
 mersin_srt_eco,core_area_um2,122138
