@@ -9,15 +9,14 @@ Both results rest on the whole sign-off runs of each level in each speed
 grade and on the project's own power-off simulation. The runs are listed
 below, and every figure of this document names its run by the name in the
 first column. A new run replaces its row here and the figures that cite it.
-The figures and drop maps below are those of release 1.1. The drop and
-power of release 1.3, with its clock gates, are in the README (section 2)
-and the run record Power recovery. The maps were not redrawn for release
-1.3.
+The figures and drop maps below are those of release 1.3, the layout of
+commit 0ea3319 with the top's clock gates, from a clean build of that
+commit.
 
 =====================  ==================================  ==========================  =====================================
 run                    made by                             design                      result
 =====================  ==================================  ==========================  =====================================
-top sign-off           whole sign-off run of mersin_srt,   layout of commit 3e048e7    SIGNOFF PASS, ir check passes
+top sign-off           whole sign-off run of mersin_srt,   layout of commit 0ea3319    SIGNOFF PASS, ir check passes
                        build/so/mersin_srt (800 MHz)
 top sign-off 900       whole sign-off run of               as above                    SIGNOFF PASS, ir check passes
                        mersin_srt_900, build/so/
@@ -29,11 +28,11 @@ tile sign-off 900      whole sign-off run of               as above             
                        srt_tile_900 (900 MHz)
 drop sum               ``make check-ir-sum`` on the runs   as above                    PASS in both grades
                        of each grade
-power-off run          ``make verify-power-off`` into      RTL of commit 7f13301,      POWER OFF PASS
-                       build/docs/verify                   work tree at 3e048e7
+power-off run          ``make verify-power-off`` into      RTL of commit 8a2c73b,      POWER OFF PASS
+                       build/verify/power_off              work tree at 0ea3319
 drop maps              ``make drop-maps`` on the four      as above                    ten pictures in section 3.5
                        sign-off runs
-clamp check            ``make check-tile-outputs``,        layout of commit 3e048e7    PASS (872 of 872 outputs clamped as specified)
+clamp check            ``make check-tile-outputs``,        layout of commit 0ea3319    PASS (872 of 872 outputs clamped as specified)
                        build/checks
 =====================  ==================================  ==========================  =====================================
 
@@ -64,21 +63,21 @@ tile sign-off of the grade, and each macro counts with a further 10 mW at
 ==========================  ========  =============  =============  ==================
 part                        supply    800 MHz        900 MHz        run
 ==========================  ========  =============  =============  ==================
-top cells                   VDD       47.1 mW        52.4 mW        top sign-off
+top cells                   VDD       34.6 mW        38.4 mW        top sign-off
 six macros, typical view    VDD       14.0 mW        15.7 mW        top sign-off
 six macros, set power       VDD       60.0 mW        67.5 mW        configuration
-total on VDD                VDD       121.2 mW       135.6 mW       sum
-eight tiles                 VDD_SORT  19.5 mW        21.9 mW        tile sign-off
-                                      (2.437 each)   (2.737 each)
-total on VSS                VSS       140.7 mW       157.5 mW       top sign-off
+total on VDD                VDD       108.7 mW       121.6 mW       sum
+eight tiles                 VDD_SORT  20.3 mW        22.8 mW        tile sign-off
+                                      (2.532 each)   (2.844 each)
+total on VSS                VSS       128.9 mW       144.3 mW       top sign-off
 ==========================  ========  =============  =============  ==================
 
-At 800 MHz the top's cells split into 6.6 mW of clock tree, 20.2 mW of
-sequential and 20.4 mW of combinational power, and at 900 MHz into 7.4 mW,
-22.5 mW and 22.5 mW (top sign-off runs). A tile's 2.437 mW at 800 MHz splits
-into 1.14 mW internal, 1.28 mW switching and 0.014 mW leakage power, of which
-0.52 mW is its clock tree, and its 2.737 mW at 900 MHz into 1.28 mW, 1.44 mW
-and 0.014 mW, with 0.58 mW of clock tree (tile sign-off runs). From 800 to
+At 800 MHz the top's cells split into 4.3 mW of clock tree, 13.2 mW of
+sequential and 17.1 mW of combinational power, and at 900 MHz into 4.8 mW,
+14.7 mW and 18.9 mW (top sign-off runs). A tile's 2.532 mW at 800 MHz splits
+into 1.16 mW internal, 1.35 mW switching and 0.015 mW leakage power, of which
+0.60 mW is its clock tree, and its 2.844 mW at 900 MHz into 1.31 mW, 1.52 mW
+and 0.015 mW, with 0.67 mW of clock tree (tile sign-off runs). From 800 to
 900 MHz the top's power rose by 12.0% and a tile's by 12.3%, a little under
 the ratio of the clocks (12.5%), since leakage does not scale.
 
@@ -132,24 +131,25 @@ the sum from the drop sum. VDD does not enter the tile.
 =====  ========  =================  =================  =================  ======
 grade  supply    top                tile               sum                limit
 =====  ========  =================  =================  =================  ======
-800    VDD       1.171% (8.20 mV)   none               1.171% (8.20 mV)   2.4%
-800    VDD_SORT  0.141% (0.99 mV)   0.067% (0.469 mV)  0.208% (1.46 mV)   2.4%
-800    VSS       1.072% (7.50 mV)   0.073% (0.512 mV)  1.145% (8.01 mV)   2.4%
-900    VDD       1.307% (9.15 mV)   none               1.307% (9.15 mV)   2.4%
-900    VDD_SORT  0.158% (1.11 mV)   0.075% (0.527 mV)  0.234% (1.64 mV)   2.4%
-900    VSS       1.203% (8.42 mV)   0.082% (0.575 mV)  1.286% (9.00 mV)   2.4%
+800    VDD       1.121% (7.85 mV)   none               1.121% (7.85 mV)   2.4%
+800    VDD_SORT  0.146% (1.02 mV)   0.058% (0.403 mV)  0.204% (1.43 mV)   2.4%
+800    VSS       1.053% (7.37 mV)   0.088% (0.619 mV)  1.141% (7.99 mV)   2.4%
+900    VDD       1.258% (8.81 mV)   none               1.258% (8.81 mV)   2.4%
+900    VDD_SORT  0.165% (1.15 mV)   0.065% (0.454 mV)  0.229% (1.61 mV)   2.4%
+900    VSS       1.182% (8.27 mV)   0.099% (0.696 mV)  1.281% (8.97 mV)   2.4%
 =====  ========  =================  =================  =================  ======
 
 Every supply is within its level's share and within the sum in both grades.
-The worst, VDD at 900 MHz, uses 54% of the 2.4%. The drop sum printed, for
+The worst, VSS at 900 MHz, uses 53% of the 2.4%. The drop sum printed, for
 the 900 MHz grade::
 
-    ir: mersin_srt_900 at 157.5 mW on the run test=workload, mode func, corner TT
-    ir: srt_tile_900 at 2.737 mW on the run test=workload, mode func, corner TT
+    ir: mersin_srt_900 at 144.3 mW on the run test=workload, mode func, corner TT
+    ir: srt_tile_900 at 2.844 mW on the run test=workload, mode func, corner TT
     ir: limit 2.40 % at the workload's power (3 % at 1.25 times peak)
-       VDD             1.307       0.000       1.307
-       VDD_SORT        0.158       0.075       0.234
-       VSS             1.203       0.082       1.286
+       net       mersin_srt_900 srt_tile_900         sum
+       VDD             1.258       0.000       1.258
+       VDD_SORT        0.165       0.065       0.229
+       VSS             1.182       0.099       1.281
     PASS ir sum: every supply within 2.4 % at the workload's power
 
 3.3 Drop at 1.25 times peak
@@ -164,28 +164,31 @@ voltage.
 =====  ========  =================  =================  =================  ======
 grade  supply    top                tile               sum                limit
 =====  ========  =================  =================  =================  ======
-800    VDD       1.463% (10.24 mV)  none               1.463% (10.24 mV)  3.0%
-800    VDD_SORT  0.176% (1.23 mV)   0.084% (0.586 mV)  0.260% (1.82 mV)   3.0%
-800    VSS       1.340% (9.38 mV)   0.091% (0.640 mV)  1.431% (10.02 mV)  3.0%
-900    VDD       1.634% (11.43 mV)  none               1.634% (11.43 mV)  3.0%
-900    VDD_SORT  0.198% (1.39 mV)   0.094% (0.659 mV)  0.292% (2.04 mV)   3.0%
-900    VSS       1.504% (10.53 mV)  0.103% (0.719 mV)  1.607% (11.25 mV)  3.0%
+800    VDD       1.402% (9.81 mV)   none               1.402% (9.81 mV)   3.0%
+800    VDD_SORT  0.183% (1.28 mV)   0.072% (0.504 mV)  0.255% (1.79 mV)   3.0%
+800    VSS       1.316% (9.21 mV)   0.111% (0.774 mV)  1.427% (9.99 mV)   3.0%
+900    VDD       1.573% (11.01 mV)  none               1.573% (11.01 mV)  3.0%
+900    VDD_SORT  0.206% (1.44 mV)   0.081% (0.568 mV)  0.287% (2.01 mV)   3.0%
+900    VSS       1.478% (10.34 mV)  0.124% (0.870 mV)  1.602% (11.21 mV)  3.0%
 =====  ========  =================  =================  =================  ======
 
 3.4 Worst nodes
 ~~~~~~~~~~~~~~~
 
 The node of the worst drop on each supply is listed below. It is the same
-node in both grades.
+node in both grades, but for VSS in the top. There the macros of bank 1,
+lanes 1 and 2, lie within 0.002 mV of each other and change places between
+the grades.
 
 =====  ========  ===================================  =================  ==================
 level  supply    worst node                           at (um)            run
 =====  ========  ===================================  =================  ==================
-top    VDD       clkbuf_6_26__f_clk, west end         67.284, 147.15     top sign-off
+top    VDD       u_run_buffer.u_bank1_lane0.u_macro   109.875, 203.136   top sign-off
 top    VDD_SORT  u_tile_1                             152.592, 332.42    top sign-off
-top    VSS       u_run_buffer.u_bank1_lane2.u_macro   282.875, 203.136   top sign-off
-tile   VDD_SORT  clkbuf_1_0__f_clk                    26.46, 44.28       tile sign-off
-tile   VSS       clkbuf_0_clk, beside the clk pin     25.758, 0.27       tile sign-off
+top    VSS       u_run_buffer.u_bank1_lane1.u_macro   196.375, 203.136   top sign-off
+top    VSS       u_run_buffer.u_bank1_lane2.u_macro   282.875, 203.136   top sign-off 900
+tile   VDD_SORT  clkbuf_1_0__f_clk                    23.706, 59.4       tile sign-off
+tile   VSS       clkbuf_1_0__f_clk                    23.706, 59.67      tile sign-off
 =====  ========  ===================================  =================  ==================
 
 3.5 Drop maps
@@ -205,69 +208,74 @@ scale nearly alike.
 .. figure:: drop_top_vdd.png
    :width: 400
 
-   VDD in the top (top sign-off, 800 MHz, layout of commit 3e048e7). The drop
-   is largest around the run buffer macros of the spine and along the north
-   edge strip, which takes VDD from the west end of its band and, through
-   the channels, from the spine, since the M9 straps over the tile bands
-   carry VDD_SORT. The worst node (8.19 mV) is clkbuf_6_26__f_clk beside the
-   spine-facing corner of u_tile_4.
+   VDD in the top (top sign-off, 800 MHz, layout of commit 0ea3319). The drop
+   is largest at the run buffer macros of the spine. The worst node
+   (7.85 mV) is the macro of bank 1, lane 0, and the macro of bank 0, lane 1
+   beside it follows at 7.73 mV. Among the cells, the drop is largest beside
+   the spine-facing corner of u_tile_0 (7.22 mV at clkbuf_leaf_6_fab_clk) and
+   along the north edge strip (6.80 mV), which takes VDD from the west end of
+   its band and, through the channels, from the spine, since the M9 straps
+   over the tile bands carry VDD_SORT.
 
 .. figure:: drop_top_vss.png
    :width: 400
 
-   VSS in the top (top sign-off, 800 MHz, layout of commit 3e048e7). The six
-   macros and the stream logic at the west end of the spine carry the
-   largest drop (7.50 mV at the macro of bank 1, lane 2).
+   VSS in the top (top sign-off, 800 MHz, layout of commit 0ea3319). The six
+   macros and the cells at the west end of the spine (up to 6.03 mV) carry
+   the largest drop. The worst is 7.37 mV at the macro of bank 1, lane 1,
+   0.002 mV above that of bank 1, lane 2.
 
 .. figure:: drop_top_vdd_sort.png
    :width: 400
 
-   VDD_SORT in the top (top sign-off, 800 MHz, layout of commit 3e048e7), at
-   the supply pins of each tile. The worst is 0.99 mV at u_tile_1.
+   VDD_SORT in the top (top sign-off, 800 MHz, layout of commit 0ea3319), at
+   the supply pins of each tile. The worst is 1.02 mV at u_tile_1.
 
 .. figure:: drop_tile_vdd_sort.png
    :width: 240
 
-   VDD_SORT in the tile (tile sign-off, 800 MHz, layout of commit 3e048e7).
-   The worst node is a buffer of the tile's clock tree (0.469 mV at
-   clkbuf_1_0__f_clk).
+   VDD_SORT in the tile (tile sign-off, 800 MHz, layout of commit 0ea3319).
+   The worst node is a buffer of the tile's clock tree near the middle of the
+   tile (0.403 mV at clkbuf_1_0__f_clk).
 
 .. figure:: drop_tile_vss.png
    :width: 240
 
-   VSS in the tile (tile sign-off, 800 MHz, layout of commit 3e048e7), with
-   the worst drop (0.512 mV) at the clock's root buffer beside the clk pin.
+   VSS in the tile (tile sign-off, 800 MHz, layout of commit 0ea3319), with
+   the worst drop (0.619 mV) at the same clock buffer, clkbuf_1_0__f_clk. The
+   clock's root buffer beside the clk pin follows at 0.535 mV.
 
 .. figure:: drop_top_900_vdd.png
    :width: 400
 
-   VDD in the top (top sign-off 900, layout of commit 3e048e7). The pattern
-   is that of 800 MHz. The worst node (9.15 mV) is now the macro of bank 1,
-   lane 0.
+   VDD in the top (top sign-off 900, layout of commit 0ea3319). The pattern
+   is that of 800 MHz, and the worst node (8.81 mV) is again the macro of
+   bank 1, lane 0.
 
 .. figure:: drop_top_900_vss.png
    :width: 400
 
-   VSS in the top (top sign-off 900, layout of commit 3e048e7), with the
-   worst drop (8.42 mV) at the macro of bank 1, lane 2.
+   VSS in the top (top sign-off 900, layout of commit 0ea3319), with the
+   worst drop (8.27 mV) at the macro of bank 1, lane 2, 0.001 mV above that
+   of bank 1, lane 1.
 
 .. figure:: drop_top_900_vdd_sort.png
    :width: 400
 
-   VDD_SORT in the top (top sign-off 900, layout of commit 3e048e7). The
-   worst is 1.11 mV at u_tile_1.
+   VDD_SORT in the top (top sign-off 900, layout of commit 0ea3319). The
+   worst is 1.15 mV at u_tile_1.
 
 .. figure:: drop_tile_900_vdd_sort.png
    :width: 240
 
-   VDD_SORT in the tile (tile sign-off 900, layout of commit 3e048e7), with
-   the worst drop (0.527 mV) at clkbuf_1_0__f_clk.
+   VDD_SORT in the tile (tile sign-off 900, layout of commit 0ea3319), with
+   the worst drop (0.454 mV) at clkbuf_1_0__f_clk.
 
 .. figure:: drop_tile_900_vss.png
    :width: 240
 
-   VSS in the tile (tile sign-off 900, layout of commit 3e048e7), with the
-   worst drop (0.575 mV) at clkbuf_0_clk.
+   VSS in the tile (tile sign-off 900, layout of commit 0ea3319), with the
+   worst drop (0.696 mV) at clkbuf_1_0__f_clk and 0.601 mV at clkbuf_0_clk.
 
 4. Power-off simulation
 -----------------------
@@ -338,21 +346,21 @@ figure                             value
 beats in and out                   4,799 and 4,799, all equal to the model's
 runs out                           23
 cycles checked with the tiles off  1,611
-simulated time                     13,788 ns (11,030 clk cycles)
-wall time of the make target       3.0 s
+simulated time                     not recorded
+wall time of the make target       not recorded
 result                             POWER OFF PASS
 =================================  =============================================
 
-The simulated time is the simulator's end time in a second run of the same
-file list and seed (build/docs/power_off_status), since the testbench prints
-none.
+The testbench prints no simulated time, and this build kept neither the
+simulator's end time nor the wall time of the make target, so neither figure
+is given for this run.
 
 The simulation leaves the following unchecked:
 
 * It runs the RTL and not the routed netlist, and it does not read the UPF.
   The clamps are checked in the layout instead by the clamp check, which
-  passes on the layout of commit 3e048e7: each of the 872 tile outputs
-  drives one AND clamp on VDD, outside the tiles. On the layout before it
+  passes on the layout of commit 0ea3319: each of the 872 tile outputs
+  drives one AND clamp on VDD, outside the tiles. On an earlier layout
   (commit 6977ae0) the check failed, since hold repair had put a delay cell
   ahead of the clamp of u_tile_6/run_key[76] (run record Top closure).
 
@@ -370,13 +378,13 @@ items pass as well.
 ================  =======  =======  =======  =======  ===================================================
 item              SS 800   SS 900   TT 900   FF 900   worst path at SS, 900 MHz
 ================  =======  =======  =======  =======  ===================================================
-setup             +144.6   +52.1    +198.9   +270.8   bist_start to the memory test's state register
-output setup      +173.4   +121.7   +221.4   +267.1   a write data register to scan_out[165]
-hold              +50.1    +50.1    +30.2    +16.4    a read data register's scan path
-output hold       +120.9   +120.9   +78.5    +53.9    scan_out[131]
-recovery          +869.1   +869.1   +902.5   +924.7   fab_rst_n to its reset synchronizer
-pulse width       +431.6   +396.1   +450.9   +457.9   a tile's clock pin
-minimum period    +230.6   +91.6    +410.6   +576.0   u_tile_0/clk
+setup             +111.0   +43.9    +195.3   +279.0   m_axis_tready to u_out_pack.mf_ready
+output setup      +210.1   +132.1   +226.5   +276.2   a data register of the packer's queue to scan_out[128]
+hold              +36.7    +36.7    +29.5    +18.0    fab_in_data[179] to its register in the bus pipeline
+output hold       +95.5    +95.5    +63.4    +44.1    scan_out[177]
+recovery          +903.1   +903.1   +930.7   +945.5   fab_rst_n to its reset synchronizer
+pulse width       +432.3   +391.8   +447.2   +464.4   a tile's clock pin
+minimum period    +250.2   +111.2   +410.3   +577.4   u_tile_0/clk
 ================  =======  =======  =======  =======  ===================================================
 
 The other tiles_off items of the same runs are listed below.
@@ -384,17 +392,17 @@ The other tiles_off items of the same runs are listed below.
 =====================  ==============================================================
 item                   result
 =====================  ==============================================================
-clock tree             16,403 clock pins, worst clock slew 38.8 ps at TT (at most 60)
-port skew              at most 18.0 ps on clk and 10.1 ps on fab_clk, at SS, in both
+clock tree             16,412 clock pins, worst clock slew 41.9 ps at TT (at most 60)
+port skew              at most 16.9 ps on clk and 13.5 ps on fab_clk, at SS, in both
                        grades (at most 62.5 ps at 800 MHz and 55.6 ps at 900 MHz on
                        clk, 50 ps on fab_clk)
-slew and capacitance   no pin over, worst slew 297.4 ps at SS (at most 320), worst
-                       load 14.26 fF (at most 23.04)
+slew and capacitance   no pin over, worst slew 298.8 ps at SS (at most 320), worst
+                       load 13.21 fF (at most 23.04)
 constraints            every input and output delayed, every endpoint constrained
 crossings              every path between clocks timed or bounded
 =====================  ==============================================================
 
 Every tiles_off figure above equals that of func in the same run, at each
 corner, but output setup at 900 MHz. There func also times iso_en through the
-clamps to scan_out[64], at +107.0 ps at SS, a path that the set clamps hold
+clamps to scan_out[72], at +103.5 ps at SS, a path that the set clamps hold
 constant in tiles_off.
