@@ -501,7 +501,7 @@ gates of the kit (specification, section 21). The ports, the port budgets and
 the timing arcs at the ports are unchanged, so the views of sections 9.1 to
 9.3 keep their pins. Each gate takes scan_en on its test enable, so every
 flop shifts while scan_en is 1, and the top keeps its 48 chains on clk and
-two on fab_clk, of at most 342 flops. The gates and the trees below them are internal to the
+two on fab_clk, of at most 339 flops. The gates and the trees below them are internal to the
 top's netlist and need no constraint at chip level.
 
 The top's power at the peak workload is listed below, with release 1.2's in
@@ -510,17 +510,19 @@ parentheses.
 ==========================  ==================  ==================
 figure                      800 MHz             900 MHz
 ==========================  ==================  ==================
-power of the block          129.45 mW (140.35)            144.94 mW (157.19)
-top's own cells             35.17 mW (46.06)           39.02 mW (51.25)
+power of the block          128.91 mW (140.35)  144.35 mW (157.19)
+top's own cells             34.63 mW (46.06)    38.42 mW (51.25)
 ==========================  ==================  ==================
 
 13. Open items
 --------------
 
 The four whole sign-off runs of release 1.3, in one make signoff of commit
-25e0dc6 from a fresh clone, end with SIGNOFF PASS. The release bars of
-release 1.3 have not been run yet. The items below stay weak after those runs
-and the project's own checks of the same layout.
+0ea3319 from a fresh clone, end with SIGNOFF PASS, and the project's own
+checks of the same layout pass, check-model among them with 4.994 ps of its
+5 ps at fab_in_data[242]. The release bars of the four configurations,
+run by make release from the same build folder, pass. The items below stay
+weak after those runs and the project's own checks of the same layout.
 
 ==========================================  ==============================================================
 item                                        state
@@ -529,6 +531,9 @@ reset synchronizer flops                    four, off the scan chains
 mutant survivors                            three in the top's runs (the memory test's fail_seen, the
                                             packer's needs_next, a clamp's scan_en), 29 of 30 caught
                                             and 18 of 20 in control, in both grades
+timing model of the top                     within check-model's 5 ps by 0.006 ps at fab_in_data[242]
+                                            (setup, fall, fast corner), where the model's lumped pin
+                                            load stands for the bus input's extracted wire
 DRC                                         the deck ran on 255 of the top's 1,271 windows and on a
                                             sample of the tile's
 LVS                                         the kit has no LVS deck, so metal and vias were traced to

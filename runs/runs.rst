@@ -114,4 +114,8 @@ tile   0ea3319  make signoff, whole, PASS         srt_tile                    +1
 tile   0ea3319  make signoff, whole, PASS         srt_tile_900                +22.8     0       +13.7    0         0    3,665.5 um2 cells    Sleep acknowledge at the edge of draining
 top    0ea3319  make signoff, whole, PASS         mersin_srt                  +111.0    0       +18.0    0         0    11,777.0 um2 cells   Sleep acknowledge at the edge of draining
 top    0ea3319  make signoff, whole, PASS         mersin_srt_900              +43.9     0       +18.0    0         0    11,777.0 um2 cells   Sleep acknowledge at the edge of draining
+tile   0ea3319  release bars, PASS                srt_tile_release            +161.8    0       +13.7    0         0    3,665.5 um2 cells    Sleep acknowledge at the edge of draining
+tile   0ea3319  release bars, PASS                srt_tile_900_release        +22.8     0       +13.7    0         0    3,665.5 um2 cells    Sleep acknowledge at the edge of draining
+top    0ea3319  release bars, PASS                mersin_srt_release          +111.0    0       +18.0    0         0    11,777.0 um2 cells   Sleep acknowledge at the edge of draining
+top    0ea3319  release bars, PASS                mersin_srt_900_release      +43.9     0       +18.0    0         0    11,777.0 um2 cells   Sleep acknowledge at the edge of draining
 =====  =======  ================================  ==========================  ========  ======  =======  ========  ===  ===================  ======================================

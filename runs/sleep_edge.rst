@@ -169,3 +169,20 @@ to the m_axis_tready input into the packer's ready register, and at
 interface's 500 ps and 450 ps budgets. The lowest available memory with the
 two top runs side by side fell from 7,015 to 3,932 MiB.
 
+5. Release bars
+---------------
+
+``make release`` ran the release bars of the four configurations from the
+same build folder after the recording runs, each into its own report folder
+(build/so/NAME_release), the tiles side by side and then the tops side by
+side, in 142 minutes. All four pass. The project's CI run was started beside
+the two top runs for their last 14 minutes.
+
+::
+
+    SIGNOFF PASS srt_tile: 29 passed
+    SIGNOFF PASS srt_tile_900: 29 passed
+    SIGNOFF PASS mersin_srt: 31 passed
+    SIGNOFF PASS mersin_srt_900: 31 passed
+    pair: lowest MemAvailable 2081 MiB
+
